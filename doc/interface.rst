@@ -1,0 +1,187 @@
+openbill-icd interface
+======================
+
+The block has two clocks, ``clk`` at 1.35 GHz for the datapath and ``axi_clk`` at 675 MHz for the
+AXI4-Lite slave, with rising edges aligned. All streams are valid-only, so the block never
+pushes back on the front end, the transmitter or the PCS.
+
+Ports
+-----
+
+======================  ===  =====  =========  ================================================
+Port                    Dir  Width  Clock      Function
+======================  ===  =====  =========  ================================================
+``clk``                 in   1                 datapath clock
+``rst_n``               in   1      async      datapath reset, active low
+``axi_clk``             in   1                 AXI clock, ``clk`` divided by two
+``axi_rst_n``           in   1      async      AXI reset, active low
+``fe_valid``            in   1      clk        a sample pair on ``fe_eq`` and ``fe_ffe``
+``fe_cw_start``         in   1      clk        first pair of a codeword (with ``fe_valid``)
+``fe_eq``               in   16     clk        equalized samples, sample 0 in bits 7:0
+``fe_ffe``              in   16     clk        FFE-only samples, sample 0 in bits 7:0
+``tx_valid``            in   1      clk        two transmit symbols on ``tx_symbol``
+``tx_symbol``           in   4      clk        Gray-coded, symbol 0 (the earlier) in bits 1:0
+``pcs_valid``           out  1      clk        a decoded word on ``pcs_data``
+``pcs_data``            out  32     clk        decoded word, zero when ``pcs_valid`` is low
+``pcs_first``           out  1      clk        word 0 of a codeword
+``pcs_last``            out  1      clk        word 27 of a codeword
+``pcs_status``          out  8      clk        codeword status in the ``pcs_last`` cycle, else 0
+``s_axi_*``             --   --     axi_clk    AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``             in   1      both       scan shift enable, opens every clock gate
+``test_mode``           in   1      both       bypasses the reset synchronizers
+``scan_in``             in   16     both       scan chain inputs
+``scan_out``            out  16     both       scan chain outputs, low in functional mode
+======================  ===  =====  =========  ================================================
+
+The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]`` and
+``s_axi_rresp[1:0]``. Every input and output is registered at the boundary. ``s_axi_bresp``,
+``s_axi_rresp`` and ``s_axi_rdata`` are zero while their valid is low. ``scan_en``,
+``test_mode`` and ``scan_in`` must be low in functional operation.
+
+Front end and framing
+---------------------
+
+A codeword is 256 pairs with ``fe_valid`` high. Its first pair has ``fe_cw_start`` high, and
+``fe_cw_start`` is ignored while ``fe_valid`` is low. The codeword ends with its 256th pair.
+Pairs may follow back to back, and the next codeword's marker may come in the cycle after the
+last pair. The block takes at most one codeword every 256 cycles on average, which is the rate
+of the front end.
+
+================  ==============================================================================
+Event             Outcome
+================  ==============================================================================
+Gap               ``fe_valid`` is low in a cycle after a codeword's marker and before its 256th
+                  pair. Pairs keep counting on valid cycles only. The codeword is decoded in pass
+                  one, gets no pass two, and is sent with status bit 4.
+Early marker      A marker comes before the current codeword's 256th pair. The short codeword
+                  is dropped and never sent. The new codeword takes its slots and is sent with
+                  status bit 5.
+Late marker       A valid pair without a marker follows a codeword's 256th pair, or comes before
+                  the first marker after reset. Such pairs are dropped up to the next marker, and
+                  that codeword is sent with status bit 6.
+Disabled          A marker that arrives while ``CTRL.ENABLE`` is low starts no codeword, and its
+                  pairs are dropped without a status. A codeword already started completes.
+================  ==============================================================================
+
+The transmit port is sampled in every cycle. A pair of transmit symbols belongs to the same
+symbol time as the front-end pair in the same cycle, and symbols sent while ``tx_valid`` is low
+count as zero in the echo taps.
+
+PCS stream
+----------
+
+Each codeword is sent as 28 words in 28 consecutive cycles, word 0 with ``pcs_first`` and word
+27 with ``pcs_last`` and ``pcs_status``. Codewords are sent in the order of their markers. While
+``pcs_valid`` is low, ``pcs_data``, ``pcs_first``, ``pcs_last`` and ``pcs_status`` are zero.
+
+===  =======================================================================================
+Bit  ``pcs_status``
+===  =======================================================================================
+0    converged: the syndrome of the sent decisions is zero
+1    pass two ran, and the decisions are those of pass two
+3:2  iterations of the last pass, 1 to the iteration limit
+4    framing gap inside this codeword (no pass two)
+5    an early marker dropped the codeword before this one
+6    pairs were dropped before this codeword's marker
+7    parity of the working coefficient bank's commit count used by pass two, 0 without pass two
+===  =======================================================================================
+
+The latency from a codeword's last pair to its ``pcs_last`` word is at most 580 cycles for a
+codeword alone in the block, and one codeword every 256 cycles is sustained with every codeword
+needing pass two.
+
+Registers
+---------
+
+The register file is 32 bits wide and word-addressed (``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]`` are ignored). ``wstrb`` selects the bytes that a write changes. Reserved
+bits read as zero and ignore writes. An address not in the table answers SLVERR, reads give
+zero and writes have no effect.
+
+======  =============  ======  ========  ==================================================
+Offset  Name           Access  Domain    Fields
+======  =============  ======  ========  ==================================================
+0x000   ``ID``         RO      axi_clk   31:16 ``0x1CD0``, 15:8 ``BLOCKS_PER_CYCLE``, 7:0
+                                         iteration limit
+0x004   ``CTRL``       RW      clk       0 ``ENABLE`` (reset 1), 1 ``PASS2_EN`` (reset 1)
+0x008   ``STATUS``     RO      axi_clk   0 ``COMMIT_PENDING``, 1 ``CORE_RESET`` (synchronized
+                                         ``rst_n`` asserted), 2 ``BANK_PARITY`` (working bank
+                                         commit count parity)
+0x00C   ``COMMIT``     WO      axi_clk   0 ``REQUEST``: writing 1 requests a commit, reads
+                                         give 0
+0x010   ``CODEWORDS``  RO      clk       codewords sent to the PCS
+0x014   ``PASS_TWO``   RO      clk       codewords sent with status bit 1
+0x018   ``FAILED``     RO      clk       codewords sent with status bit 0 low
+0x01C   ``FRAMING``    RO      clk       codewords sent with any of status bits 4 to 6
+0x100   ``COEF0`` to   RW      axi_clk   shadow coefficients ``3w``, ``3w+1`` and ``3w+2`` of
+to      ``COEF29``                       word ``w`` in bits 9:0, 19:10 and 29:20
+0x174
+======  =============  ======  ========  ==================================================
+
+Coefficient index ``i`` is the post-cursor tap ``c(i + 1)`` for ``i`` from 0 to 23 and the echo
+tap ``e(i - 24)`` for ``i`` from 24 to 87. ``COEF29`` holds only index 87, in bits 9:0. The
+counters are 32 bits, wrap, and clear with ``rst_n``. The shadow bank clears with
+``axi_rst_n`` and the working bank with ``rst_n``, both to zero.
+
+Access rules
+~~~~~~~~~~~~
+
+The slave handles one write and one read at a time, on independent channels. It accepts a write
+when both ``awvalid`` and ``wvalid`` are high, by raising ``awready`` and ``wready`` together for
+one cycle, and the write takes effect at that edge. ``bvalid`` follows in the next cycle. It
+accepts a read by raising ``arready`` for one cycle, captures the data at that edge, and raises
+``rvalid`` in the next cycle. No new request is accepted on a channel until its response has been
+taken.
+
+==========================================  ===========================================
+Case                                        Outcome
+==========================================  ===========================================
+Read and write of one register accepted     the read returns the value before the write
+at the same edge
+Write to ``COEFn`` or ``COMMIT`` while      the write is stalled (``awready`` and ``wready``
+``COMMIT_PENDING``                          low) until the commit has been copied
+Commit request, canceller idle              the copy takes place within 4 ``axi_clk`` cycles
+Commit request, canceller running           the copy takes place before the canceller's
+                                            next codeword, and that codeword uses the new bank
+Access to ``CTRL`` or a counter while       SLVERR, no effect, reads give zero
+``CORE_RESET``
+``CTRL`` write followed by a read           the read returns the written value
+Counter read while the counter changes      the value before or after the change, never a mix
+==========================================  ===========================================
+
+A ``CTRL`` write reaches the datapath within two ``clk`` cycles of the write's edge. A codeword
+takes ``CTRL.PASS2_EN`` as it is when its pass one ends.
+
+Resets
+------
+
+Each reset is asynchronous at the pin and synchronized in its own domain by two flops, which
+both assert and release it on that domain's clock. Let edge ``E0`` be the first rising edge of
+the domain's clock at which its reset pin is sampled high.
+
+==============  ===================================================================================
+Reset           Effect
+==============  ===================================================================================
+``rst_n``       Minimum 8 ``clk`` cycles low. From the second ``clk`` edge after the pin falls,
+                every ``clk`` flop is reset, every ``clk`` clock gate is open, codewords in flight
+                are discarded without output, ``pcs_*`` outputs are zero, ``CTRL`` returns to
+                0x3, the working bank to zero and the counters to zero. A pending commit is
+                cancelled. The AXI slave keeps running and answers SLVERR for ``clk``-domain
+                registers. Front-end and transmit pairs are taken from edge ``E0 + 2`` on.
+``axi_rst_n``   Minimum 4 ``axi_clk`` cycles low. Every ``axi_clk`` flop is reset: outstanding
+                transfers are dropped, the AXI outputs are zero, the shadow bank is zero and a
+                pending commit not yet copied is cancelled. The datapath runs on with its
+                ``CTRL`` and working bank. A transfer is accepted from edge ``E0 + 2`` on.
+Both            Both effects. Traffic and accesses may start as each domain allows.
+==============  ===================================================================================
+
+The minimum lengths cover the synchronizer, the gate-enable registers and one edge at every
+gated flop, and let the ``axi_clk`` domain see the synchronized ``rst_n``. The ``axi_clk``
+domain sees a ``clk`` reset through ``STATUS.CORE_RESET``. The AXI master must be reset with
+``axi_rst_n``, as AXI requires, since a transfer in flight is dropped.
+
+In ``test_mode`` the synchronizers are bypassed and the reset pins act directly as synchronous
+resets.

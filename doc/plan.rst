@@ -1,0 +1,385 @@
+openbill-icd design plan
+========================
+
+openbill-icd is the second detection pass of the long-reach receiver in a multi-gigabit
+automotive single-pair Ethernet PHY. Samples arrive at 2.7 GBd PAM4, two symbols in each
+1.35 GHz cycle, and every 1,024-bit codeword of a rate-7/8 quasi-cyclic LDPC code is decoded
+once from the equalized samples. A codeword that does not converge there is decoded a second
+time: we cancel post-cursor ISI and residual echo from the FFE-only samples, using the soft
+symbols of the first pass and the local transmit symbols, and detect the cleaned samples again.
+The block is one flat ASAP7 hard macro with 17 SRAM macros. The datapath runs on ``clk``
+(740.7 ps) and the AXI4-Lite control port on ``axi_clk`` (1481.4 ps), the same source divided
+by two.
+
+This document is the specification. The ports, registers, framing rules and resets are in
+:doc:`interface`, the integration notes in :doc:`integration`, and the review of this plan in
+:doc:`design_review`.
+
+Function
+--------
+
+Every number in this section is normative. The reference model (``tb/icd_model_pkg.sv``)
+implements it bit for bit, and the RTL must match the model at the ports.
+
+Symbols and bits
+~~~~~~~~~~~~~~~~
+
+A codeword is 256 sample pairs. Pair ``p`` carries symbols ``2p`` (bits 7:0 of the port, the
+earlier) and ``2p + 1`` (bits 15:8). Symbol ``s`` carries codeword bit ``2s`` as its most
+significant Gray bit and bit ``2s + 1`` as its least significant. The Gray map is the same for
+received samples and transmit symbols:
+
+=========  =====  =================  ======================
+Bits b1 b0  Level  Nominal sample      Soft-symbol value
+=========  =====  =================  ======================
+00         -3     -96                -12
+01         -1     -32                -4
+11         +1     +32                +4
+10         +3     +96                +12
+=========  =====  =================  ======================
+
+Block column ``b`` of the code holds bits ``32b`` to ``32b + 31``, so it is carried by pairs
+``8b`` to ``8b + 7``. Block columns 0 to 27 are the 896 information bits and 28 to 31 the
+parity.
+
+Detector
+~~~~~~~~
+
+A sample ``x`` is an 8-bit two's-complement number. Its two bit LLRs are 6-bit numbers that
+saturate symmetrically to -31 and +31, where a positive LLR favours bit 0::
+
+    llr_b1 = sat31(floor(-x / 4))
+    llr_b0 = sat31(floor((|x| - 64) / 4))
+
+``floor`` rounds towards minus infinity (an arithmetic shift right by two). For example
+``x = 33`` gives ``llr_b1 = -9`` and ``llr_b0 = -8``, and ``x = -128`` gives ``+31`` and
+``+16``. The arrival unit runs two detectors on the equalized samples, and the re-detect unit
+sixteen on the cleaned samples.
+
+Code
+~~~~
+
+The parity-check matrix has four layers of 32 block columns, each block a 32 x 32 circulant or
+empty. Block column ``b`` is empty in layer ``(b + floor(b/8)) mod 4``. In layer ``l`` check
+``j`` (0 to 31) of a non-empty block with shift ``s`` connects to bit ``32b + ((j + s) mod 32)``.
+The shifts come from a seeded search (``model/make_code_table.py``, seed 20261223) that
+rejects any 4-cycle and any singular parity part, so the girth is at least six and the 128 x 128
+parity part is invertible over GF(2). The table is generated into ``rtl/icd_code_pkg.sv`` and
+here, with ``-`` for an empty block:
+
+.. include:: code_table.rst
+
+Decoder
+~~~~~~~
+
+The decoder runs layered offset min-sum. Each pass starts with every a-posteriori LLR (APP)
+equal to the channel LLR of its bit, sign-extended to 8 bits, and every check-to-variable
+message ``R`` equal to zero. One iteration processes layers 0, 1, 2 and 3 in that order. For
+every check ``j`` of layer ``l`` and each of its 24 bits ``v``:
+
+1. ``Q(v) = APP(v) - R_old(j, v)``, a 9-bit number.
+2. ``sign(v) = Q(v) < 0`` and ``mag(v) = min(|Q(v)|, 15)``.
+3. Over the 24 bits, ``min1`` is the smallest ``mag``, ``min2`` the smallest of the others (equal
+   to ``min1`` when the smallest occurs twice), and ``parity`` the exclusive OR of all signs.
+4. ``R_new(j, v)`` has the sign ``parity xor sign(v)`` and the magnitude
+   ``max(m - 1, 0)``, where ``m`` is ``min2`` for the bit that gave ``min1`` and ``min1``
+   otherwise. The magnitudes therefore run from 0 to 14.
+5. ``APP(v) = sat127(APP(v) + R_new(j, v) - R_old(j, v))``, saturating symmetrically to -127
+   and +127.
+
+Every bit has one edge in each layer in which its block column is not empty, so the order of
+the checks within a layer does not matter. A layer always sees the APP values that the layer
+before it wrote.
+
+After every iteration the decoder forms the 128-bit syndrome of the hard decisions (bit
+``v`` is 1 when ``APP(v) < 0``). A zero syndrome ends the pass early as converged. Otherwise the
+pass ends as not converged after the iteration limit. The limit follows from the schedule below
+and is 3 at ``BLOCKS_PER_CYCLE = 8``, 2 at 4 and 1 at 2. Every pass runs at least one iteration.
+
+Mapper
+~~~~~~
+
+After pass one each symbol's two APP values ``L1 = APP(2s)`` and ``L0 = APP(2s + 1)`` give a
+5-bit soft symbol, the expected level in quarter-level units. With the bucket
+``q(L) = min(|L|, 31) >> 2`` and the table ``T = {0, 2, 4, 5, 6, 7, 7, 8}`` (an eighth of
+``tanh``)::
+
+    a1   = T[q(L1)]
+    g0   = T[q(L0)]           when L0 >= 0, else -T[q(L0)]
+    mag  = (a1 * (16 + g0) + 8) >> 4
+    soft = mag when L1 < 0, else -mag
+
+``soft`` lies between -12 and +12. A strong ``+3`` symbol gives +12 and a strong ``+1`` gives +4.
+The full table over both buckets is in ``tb/icd_model_pkg.sv``.
+
+Canceller
+~~~~~~~~~
+
+For each sample ``n`` (0 to 511) of a codeword that needs pass two, with its FFE-only sample
+``x(n)``, the canceller computes::
+
+    P = sum over k = 1..24 of c(k) * s(n - k)
+    E = sum over j = 0..63 of e(j) * 4 * t(n - j)
+    y(n) = sat128(floor((64 * x(n) - P - E + 32) / 64))
+
+``sat128`` saturates to -128 and +127, so the sum is rounded half up and kept to 8 bits. The
+coefficients ``c`` and ``e`` are 10-bit two's-complement numbers from the working bank at the
+start of this codeword's canceller run. ``s(m)`` is the soft symbol ``m`` of this codeword from
+pass one. For ``m < 0`` it is soft symbol ``512 + m`` of the previous codeword when that codeword
+ended (its 256th pair) in the cycle just before this codeword's first pair, and zero otherwise.
+``t(u)`` is the level (-3, -1, +1 or +3) of the transmit symbol that was on ``tx_symbol`` at
+symbol time ``u``, where a transmit symbol and a sample that enter the ports in the same cycle
+and lane have the same symbol time. It is zero where ``tx_valid`` was low, and before the first
+cycle after reset. The cleaned samples go through the detector, and pass two decodes them from
+zero messages.
+
+The products ``c(k) * s`` are formed with radix-4 Booth recoding of the soft symbol, as in the
+multiplier of *Standard-Cell Self-Timed Multiplier* (Killpack, Mercer and Myers), section on
+partial product generation. Only its recoding is used. The transmit taps need no multiplier,
+since ``4 t`` is one of -12, -4, +4 and +12.
+
+Passes and results
+~~~~~~~~~~~~~~~~~~
+
+A codeword that converges in pass one is sent with its pass-one decisions. Otherwise it runs
+pass two, unless it has a framing gap or ``CTRL.PASS2_EN`` is low, and is sent with the
+decisions of its last pass. Word ``w`` (0 to 27) of a codeword on ``pcs_data`` holds bits
+``32w`` to ``32w + 31``, bit ``i`` of the word being bit ``32w + i``. Codewords leave in the
+order of their markers. ``pcs_status`` is given in :doc:`interface`.
+
+Architecture
+------------
+
+Units
+~~~~~
+
+=================  ===========================================================  ===============
+Unit               Function                                                     Cells at C = 8
+=================  ===========================================================  ===============
+``icd_arrival``    port registers and holding stage, framing, 2 detectors,        2,700
+                   LLR and FFE history writes
+``icd_tx_capture`` transmit ring by time, echo window prefetch                    800
+``icd_decoder``    APP register file, forward and reverse rotators, 32 check-     58,000
+                   node units, write-back adders, layer scheduler, syndrome
+``icd_redetect``   16 detectors on the pass-two load path                         1,600
+``icd_mapper``     16 table mappers, soft-symbol store writes                     1,500
+``icd_canceller``  88 taps for two samples a cycle, working coefficient bank,     15,000
+                   rounding and saturation
+``icd_output``     decision buffer of 28 x 32 bits, PCS stream and status        1,800
+``icd_axi_regs``   AXI4-Lite slave, register file, shadow coefficient bank       2,600
+``icd_control``    pass scheduler, clock-gate enables, reset synchronizers       1,500
+=================  ===========================================================  ===============
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``icd_rf_32x46``,
+``icd_rf_64x64``, ``icd_rf_128x64``, ``icd_sram_256x32``, ``icd_clock_gate`` and
+``icd_reset_sync``. ``icd_detector`` is the one detector that the arrival and re-detect units
+share.
+
+The sizing parameter ``BLOCKS_PER_CYCLE`` (C) is 2, 4 or 8. The trial synthesis counts the
+cells at C = 8, and C is then set to the value whose count lies nearest 80,000. The choice and
+its figures are recorded in ``runs/``.
+
+Data flow
+~~~~~~~~~
+
+The arrival unit registers the front-end ports on the ungated clock and keeps two pairs in a
+holding stage while the arrival clock gate opens. It counts pairs from the marker, detects the
+equalized samples and writes the LLRs of each block column into the codeword's slot of the
+channel LLR store, and the FFE-only samples into the codeword's slot of the FFE history.
+
+The decoder loads a codeword one block column a cycle into its APP register file and decodes
+it. At the end of pass one the extraction reads the register file one block column a cycle. The
+mapper writes the soft symbols to the soft-symbol store and the hard decisions of the 28
+information block columns go to the output unit. A converged codeword is sent. Otherwise the
+canceller runs over the codeword at two samples a cycle and writes each cleaned block column
+back over the FFE-only block column that it came from. Pass two loads the codeword from the FFE
+history through the sixteen re-detectors, decodes it and sends its decisions.
+
+Decoder schedule
+~~~~~~~~~~~~~~~~
+
+Lane ``c`` of the decoder serves the block columns ``b`` with ``b mod C = c``. Each layer misses
+the same number of block columns in every lane, for C = 2, 4 and 8 alike, so a layer streams
+``24 / C`` block columns through each lane. A lane reads its block column from the register file
+through a ``32/C``:1 multiplexer and rotates it into check order. The check-node units merge the
+lanes into min1, min2, index and sign parity. At write-back the new and old messages give a
+6-bit delta per edge (at most 28 in magnitude), which the reverse rotator returns to column
+order, and the register file adds it to the stored APP with saturation.
+
+Five pipeline stages lie between a layer's last read and the first read that depends on it
+(subtract, minimum, delta, reverse rotation, then add and write), so that read comes six cycles
+after the last read. The next layer first reads the ``8 / C`` cycles of block columns that the
+previous layer did not touch.
+
+===  ========================  ============  =========  ====================
+C    Read cycles per layer     Layer period  Iteration  Iteration limit
+===  ========================  ============  =========  ====================
+8    3                         7             28         3
+4    6                         9             36         2
+2    12                        13            52         1
+===  ========================  ============  =========  ====================
+
+The iteration limit is the largest count for which both passes and their loads fit the
+decoder's share of 256 cycles at full load (below). The syndrome is formed from the register
+file two cycles after an iteration's last write, before the first write of the next iteration,
+which the schedule places five cycles after its first read.
+
+The check-node message of a row holds min1, min2 (after the offset), the index of min1 (5 bits),
+24 signs and the parity, 38 of the 46 bits. The check-node store has two regions addressed by
+the codeword's slot bit, and a codeword keeps its region from pass one to pass two. Each of the
+eight macros holds four rows of a layer, so a layer's 32 rows are read in four cycles. In the
+first iteration of a pass the decoder ignores what it reads and takes zero messages.
+
+Memories
+~~~~~~~~
+
+=====================  ======================  =====  ============================================
+Store                  Macro                   Count  Word and use
+=====================  ======================  =====  ============================================
+Check-node messages    ``fakeregfile_32x46``   8      one check row; address ``{region, layer, row/8}``
+Channel LLRs           ``fakeregfile_64x64``   4      8 LLRs (48 bits); macro ``m`` holds LLRs
+                                                      ``8m`` to ``8m+7`` of a block column at
+                                                      address ``{slot, column}``
+Soft symbols           ``fakeregfile_64x64``   2      8 symbols (40 bits); macro ``m`` holds
+                                                      symbols ``8m`` to ``8m+7`` of a block column
+                                                      at address ``{slot, column}``
+FFE history            ``fakeregfile_128x64``  2      8 samples; macro ``m`` holds samples ``8m``
+                                                      to ``8m+7`` of a block column at address
+                                                      ``{slot (2 bits), column}``
+Transmit history       ``fakeram7_256x32``     1      four cycles of transmit symbols by time
+=====================  ======================  =====  ============================================
+
+Lane ``i`` of a word occupies bits ``W*i + W-1`` to ``W*i`` for an item of ``W`` bits. Unused
+bits are written as zero.
+
+The FFE history is shared in a fixed frame of eight cycles, counted by the free-running
+``frame_phase`` (the low three bits of the cycle counter in ``icd_control``). The read port
+belongs to the canceller in phase 0 and to the pass-two load in phases 1 to 7. The write port
+belongs to the canceller's write-back in phase 0 and to the arrival unit in phase 4. A block
+column is read and written whole, across both macros at one address.
+
+The transmit history is written by time, whatever ``tx_valid`` is. Word ``a`` holds the four
+cycles whose cycle count has bits 9:2 equal to ``a``. Cycle ``i`` of the word stores its two
+symbols in bits ``4i + 3`` to ``4i`` and ``tx_valid`` in bit ``16 + i``, so the ring holds 1,024
+cycles and a symbol sent with ``tx_valid`` low reads as zero. The single port takes one write
+and one read in each four cycles, in fixed phases. A fill count since reset marks words that
+were never written, and they also read as zero.
+
+Every macro has a typical timing view only, so its timing is derated by 10% and every figure
+that rests on it is an estimate.
+
+Timeline and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+Latency counts from the cycle of a codeword's last front-end pair to its last ``pcs_data``
+word, for a codeword alone in the block that runs the full iteration limit in both passes.
+
+==============================================  ======  =======
+Step                                            Cycles  Ends at
+==============================================  ======  =======
+Holding stage, detection and LLR write          5       5
+Pass-one load                                   33      38
+Pass one, 12 layers of 7                        84      122
+Last write-back and syndrome                    3       125
+First soft symbols written                      3       128
+Canceller fill and 256 cycles                   264     392
+Last cleaned sample written back                3       395
+Pass-two load ends behind it, with re-detection 2       397
+Pass two                                        84      481
+Last write-back and syndrome                    3       484
+28 output words and output register             30      514
+==============================================  ======  =======
+
+This leaves 66 cycles against the 580 of the specification. The canceller's fill assumes that
+the echo window of its first sample pair was prefetched from the transmit history during pass
+one, in read slots that are free then. Without it the cold window would cost up to 39 more
+cycles.
+
+At full load every codeword fails pass one and one codeword arrives every 256 cycles. Counting
+from codeword ``n``'s last pair, pass one of ``n + 1`` holds the decoder until cycle 381. Only
+then can the pass-two load of ``n`` start, and at one block column in seven of every eight
+cycles it takes 37 cycles, so it ends at 418. Pass two releases the decoder at 505, and the next
+pass-one load is due at 517. The decoder is therefore busy 120 cycles in pass one and 124 in
+pass two of every 256, and both passes with their loads share a margin of 12 cycles, less the
+skew between an extraction and the load behind it. The 33 cycles between the turbo loop (479
+cycles from pass-one load start to pass-two release) and two codeword periods belong to the
+canceller alone, which is busy 256 of every 256 cycles and can never recover a cycle.
+
+Scheduling rules:
+
+* The decoder runs one pass at a time, in the order pass one of ``n``, pass one of ``n + 1``,
+  pass two of ``n``, pass one of ``n + 2``. Pass two of a codeword always runs before pass one of
+  the codeword two behind it.
+* The pass-two load starts once the decoder is free and no earlier than 37 cycles before the
+  canceller ends, and reads a block column only after the canceller has written it back.
+* A load writes a register-file block column only after the extraction before it has read that
+  column.
+* A codeword that converges in pass one while the one before it is still in the canceller or
+  pass two waits in the decision buffer. The decisions of a codeword that is next in order
+  stream from the extraction to the PCS.
+
+Clocks, resets and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks enter on the north edge and are timed together as synchronous, with rising edges
+aligned, so no synchronizer is used between them. The AXI slave and its register file run on
+``axi_clk``. Coefficients are written to a shadow bank there. A commit copies the shadow bank
+into the working bank in the ``clk`` domain at once when the canceller is idle, and otherwise
+at the boundary before its next codeword, so a codeword is never cancelled with mixed taps.
+While a commit is pending, AXI writes to the shadow bank and to ``COMMIT`` are stalled, so the
+wait is bounded by one canceller run (about 270 cycles of ``clk``).
+
+Each reset passes a two-flop synchronizer (``icd_reset_sync``) in its own domain, which asserts
+and releases it on that domain's clock, and every other flop takes a synchronous reset from it.
+Flops that launch into the other domain are reset from their own domain's synchronizer, so every
+crossing stays timed. While the synchronized ``rst_n`` is asserted, every clock gate of ``clk``
+is forced open so that every gated flop sees the reset, and the AXI slave answers accesses to
+``clk``-domain registers with SLVERR and no effect.
+
+Clock gates sit near the root of ``clk``, one each for arrival, decoder, mapper and extraction,
+canceller, pass-two load, output and coefficient writes, with gates for each block column of
+the register file and each check-node register group below them. Each root-level enable comes
+from a register clocked by the ungated root beside its gate, and the pass scheduler sets it one
+cycle ahead, so that enables from framing and the syndrome do not meet a late clock. The arrival
+gate cannot be predicted, so it opens from the registered ``fe_valid`` while the holding stage
+keeps the first two pairs, and stays open until the last pair has been written to the stores.
+
+At idle (clocks running, configuration written, ``fe_valid`` low, ``tx_valid`` high) only the
+front-end port registers, the transmit capture, the control registers and the clock root toggle.
+
+Test mode
+~~~~~~~~~
+
+In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, every clock gate
+is open through its test enable (``scan_en``), and the reset synchronizers are bypassed
+(``test_mode``). There are 16 chains, stitched after placement. A chain holds flops of one clock
+only, and the last chain carries the ``axi_clk`` flops. No chain ends on a synchronizer's first
+stage.
+
+Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 3:2 and starts at 56% utilization, counted as cell and macro area over the core.
+With about 14,000 um2 of cells after scan and 3,135 um2 of macros, that is a core of about
+215 x 143 um. It is fixed at RTL freeze from the trial netlist. The macro pins are on one edge of
+each macro, and every macro faces its pins towards the logic that it serves.
+
+===============  ==============================================================================
+Region           Contents
+===============  ==============================================================================
+West, middle     ``fe_`` and ``tx_`` pins, arrival and transmit capture
+North-west       four channel LLR macros as a two-by-two block in the corner
+South-west,      FFE history, transmit history and soft-symbol macros in a row along the south
+south            edge, the canceller above them, re-detect between the FFE history and the
+                 register file
+Centre           APP register file in lane columns, rotators between it and the check-node array
+North            eight check-node macros in a row along the north edge above the check-node
+                 array, AXI logic north-west of centre
+East             output unit, decision buffer, ``pcs_`` pins
+South            test pins
+===============  ==============================================================================
+
+The grid has M1 and M2 rails under M5, M6 and M7 straps, with M7 straps running north to south
+as the block's supply pins. The chip's grid is on M8 and M9, and its M8 straps are assumed to
+cross the block every 20 um for each rail. Those crossings are the feed points for IR analysis,
+with 2 mW added for each macro. Signals stay on M1 to M7.

@@ -1,0 +1,121 @@
+openbill-icd unit interfaces
+============================
+
+The top level ``openbill_icd`` instantiates the units below, the channel LLR store and the FFE
+history, and the root-level clock gates. Every unit takes ``rst``, the synchronized reset of its
+domain, active high and synchronous. ``cycle_count`` is a 12-bit free-running counter of
+``clk`` cycles in ``icd_control`` that starts at zero after reset, and ``frame_phase`` is its low
+three bits. Where a unit works on a block column, LLR or sample ``i`` of the column sits in bits
+``W*i + W-1`` to ``W*i`` of the bus for items of ``W`` bits.
+
+Time stamps
+-----------
+
+A pair's time is the value of ``cycle_count`` in the cycle in which the pair sits in its port
+register. The arrival unit and the transmit capture both count this way, so the canceller
+finds the transmit symbols of sample ``n`` of a codeword at time ``start_time + floor(n / 2)``,
+lane ``n mod 2``, where ``start_time`` is the time of the codeword's first pair.
+
+icd_detector
+------------
+
+Combinational. ``sample[7:0]`` gives ``llr_msb[5:0]`` and ``llr_lsb[5:0]`` as the plan defines.
+The LLR of codeword bit ``2s`` is ``llr_msb`` of symbol ``s`` and that of bit ``2s + 1`` is
+``llr_lsb``.
+
+icd_decoder
+-----------
+
+=====================  ===  =====  ==========================================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ==========================================================
+``clk``                in   1      decoder clock, gated at the root
+``rst``                in   1      synchronous reset
+``scan_en``            in   1      test enable of the decoder's own clock gates
+``load_valid``         in   1      write ``load_llr`` into the register file as a block column
+``load_column``        in   5      block column
+``load_llr``           in   192    32 LLRs of 6 bits
+``start``              in   1      one-cycle pulse once all 32 columns are loaded
+``region``             in   1      check-node store region, the codeword's slot bit
+``busy``               out  1      high from ``start`` to ``done``
+``done``               out  1      one-cycle pulse at the end of the pass
+``converged``          out  1      valid from ``done`` until the next ``start``
+``iterations``         out  2      valid from ``done`` until the next ``start``
+``extract_valid``      in   1      read a block column of the register file
+``extract_column``     in   5      block column
+``extract_app``        out  256    32 APP values of 8 bits, one cycle after ``extract_valid``
+=====================  ===  =====  ==========================================================
+
+``start`` may follow the last load in the next cycle, and ``done`` comes at most
+``28 * iterations + 3`` cycles after ``start`` at C = 8 (36 and 52 per iteration at C = 4 and
+2). A load may write column ``b`` in any cycle after the extraction has asked for column
+``b``, so a load can run one cycle behind an extraction.
+
+icd_mapper
+----------
+
+=====================  ===  =====  ==========================================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ==========================================================
+``clk``, ``rst``       in   1
+``app_valid``          in   1      a block column of pass-one APP values
+``app_column``         in   5      its block column
+``app``                in   256    32 APP values
+``soft_slot``          in   1      soft-symbol store slot of the codeword
+``soft_read_enable``   in   1      canceller read
+``soft_read_address``  in   6      ``{slot, column}``
+``soft_read_data``     out  80     16 soft symbols of 5 bits, one cycle after the read
+=====================  ===  =====  ==========================================================
+
+The mapper holds the two soft-symbol macros and writes a block column at most three cycles after
+``app_valid``.
+
+icd_canceller and icd_tx_capture
+--------------------------------
+
+=====================  ===  =====  ==========================================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ==========================================================
+``clk``, ``rst``       in   1      canceller clock, gated at the root
+``cycle_count``        in   12
+``commit_request``     in   1      from the ``axi_clk`` domain, high while a commit is pending
+``shadow_bank``        in   880    coefficient ``i`` in bits ``10i+9`` to ``10i``
+``commit_ack``         out  1      high from the copy until ``commit_request`` falls
+``bank_parity``        out  1      commit count parity of the working bank
+``start``              in   1      one-cycle pulse: cancel a codeword
+``ffe_slot``           in   2      its FFE history slot
+``soft_slot``          in   1      its soft-symbol slot
+``previous_valid``     in   1      the previous codeword's soft symbols apply
+``start_time``         in   12     time of the codeword's first pair
+``run_parity``         out  1      ``bank_parity`` as it was at ``start``
+``busy``               out  1      high from ``start`` to ``done``
+``columns_written``    out  6      block columns written back since ``start`` (0 to 32)
+``done``               out  1      one-cycle pulse after the last write-back
+``soft_read_*``        out         to the mapper
+``ffe_read_address``   out  7      read in phase 0
+``ffe_read_data``      in   128    16 samples of the phase-0 read, in phase 1
+``ffe_write_enable``   out  1      write in phase 0
+``ffe_write_address``  out  7      ``{slot, column}``
+``ffe_write_data``     out  128    16 cleaned samples
+=====================  ===  =====  ==========================================================
+
+The previous codeword's soft symbols sit in the other soft slot. The canceller copies the working
+bank from ``shadow_bank`` in a cycle in which ``commit_request`` is high, ``commit_ack`` is low
+and no codeword is running, and no codeword starts in that cycle. The transmit capture runs on
+the ungated clock, takes the ``tx_`` ports, holds the transmit history macro and serves the
+canceller's reads. Its port list towards the canceller belongs to those two units.
+
+icd_redetect
+------------
+
+=====================  ===  =====  ==========================================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ==========================================================
+``clk``, ``rst``       in   1      pass-two load clock, gated at the root
+``sample_valid``       in   1      a cleaned block column from the FFE history
+``sample_column``      in   5      its block column
+``samples``            in   128    16 samples
+``load_valid``         out  1      to the decoder's load port, one cycle later
+``load_column``        out  5
+``load_llr``           out  192
+=====================  ===  =====  ==========================================================
