@@ -12,8 +12,9 @@ The block is one flat ASAP7 hard macro with 17 SRAM macros. The datapath runs on
 by two.
 
 This document is the specification. The ports, registers, framing rules and resets are in
-:doc:`interface`, the integration notes in :doc:`integration`, and the review of this plan in
-:doc:`design_review`.
+*openbill-icd interface*, the unit port lists in *openbill-icd unit interfaces*, the
+integration notes in *openbill-icd integration notes*, and the review of this plan in
+*openbill-icd design review*.
 
 Function
 --------
@@ -29,14 +30,14 @@ earlier) and ``2p + 1`` (bits 15:8). Symbol ``s`` carries codeword bit ``2s`` as
 significant Gray bit and bit ``2s + 1`` as its least significant. The Gray map is the same for
 received samples and transmit symbols:
 
-=========  =====  =================  ======================
-Bits b1 b0  Level  Nominal sample      Soft-symbol value
-=========  =====  =================  ======================
-00         -3     -96                -12
-01         -1     -32                -4
-11         +1     +32                +4
-10         +3     +96                +12
-=========  =====  =================  ======================
+==========  =====  ==============  =================
+Bits b1 b0  Level  Nominal sample  Soft-symbol value
+==========  =====  ==============  =================
+00          -3     -96             -12
+01          -1     -32             -4
+11          +1     +32             +4
+10          +3     +96             +12
+==========  =====  ==============  =================
 
 Block column ``b`` of the code holds bits ``32b`` to ``32b + 31``, so it is carried by pairs
 ``8b`` to ``8b + 7``. Block columns 0 to 27 are the 896 information bits and 28 to 31 the
@@ -145,7 +146,7 @@ A codeword that converges in pass one is sent with its pass-one decisions. Other
 pass two, unless it has a framing gap or ``CTRL.PASS2_EN`` is low, and is sent with the
 decisions of its last pass. Word ``w`` (0 to 27) of a codeword on ``pcs_data`` holds bits
 ``32w`` to ``32w + 31``, bit ``i`` of the word being bit ``32w + i``. Codewords leave in the
-order of their markers. ``pcs_status`` is given in :doc:`interface`.
+order of their markers. ``pcs_status`` is given in *openbill-icd interface*, section PCS stream.
 
 Architecture
 ------------
@@ -153,22 +154,22 @@ Architecture
 Units
 ~~~~~
 
-=================  ===========================================================  ===============
-Unit               Function                                                     Cells at C = 8
-=================  ===========================================================  ===============
-``icd_arrival``    port registers and holding stage, framing, 2 detectors,        2,700
-                   LLR and FFE history writes
-``icd_tx_capture`` transmit ring by time, echo window prefetch                    800
-``icd_decoder``    APP register file, forward and reverse rotators, 32 check-     58,000
-                   node units, write-back adders, layer scheduler, syndrome
-``icd_redetect``   16 detectors on the pass-two load path                         1,600
-``icd_mapper``     16 table mappers, soft-symbol store writes                     1,500
-``icd_canceller``  88 taps for two samples a cycle, working coefficient bank,     15,000
-                   rounding and saturation
-``icd_output``     decision buffer of 28 x 32 bits, PCS stream and status        1,800
-``icd_axi_regs``   AXI4-Lite slave, register file, shadow coefficient bank       2,600
-``icd_control``    pass scheduler, clock-gate enables, reset synchronizers       1,500
-=================  ===========================================================  ===============
+==================  ===========================================================  ===============
+Unit                Function                                                     Cells at C = 8
+==================  ===========================================================  ===============
+``icd_arrival``     port registers and holding stage, framing, 2 detectors,        2,700
+                    LLR and FFE history writes
+``icd_tx_capture``  transmit ring by time, echo window prefetch                    800
+``icd_decoder``     APP register file, forward and reverse rotators, 32 check-     58,000
+                    node units, write-back adders, layer scheduler, syndrome
+``icd_redetect``    16 detectors on the pass-two load path                         1,600
+``icd_mapper``      16 table mappers, soft-symbol store writes                     1,500
+``icd_canceller``   88 taps for two samples a cycle, working coefficient bank,     15,000
+                    rounding and saturation
+``icd_output``      decision buffer of 28 x 32 bits, PCS stream and status        1,800
+``icd_axi_regs``    AXI4-Lite slave, register file, shadow coefficient bank       2,600
+``icd_control``     pass scheduler, clock-gate enables, reset synchronizers       1,500
+==================  ===========================================================  ===============
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``icd_rf_32x46``,
 ``icd_rf_64x64``, ``icd_rf_128x64``, ``icd_sram_256x32``, ``icd_clock_gate`` and
@@ -274,21 +275,21 @@ Timeline and budgets
 Latency counts from the cycle of a codeword's last front-end pair to its last ``pcs_data``
 word, for a codeword alone in the block that runs the full iteration limit in both passes.
 
-==============================================  ======  =======
-Step                                            Cycles  Ends at
-==============================================  ======  =======
-Holding stage, detection and LLR write          5       5
-Pass-one load                                   33      38
-Pass one, 12 layers of 7                        84      122
-Last write-back and syndrome                    3       125
-First soft symbols written                      3       128
-Canceller fill and 256 cycles                   264     392
-Last cleaned sample written back                3       395
-Pass-two load ends behind it, with re-detection 2       397
-Pass two                                        84      481
-Last write-back and syndrome                    3       484
-28 output words and output register             30      514
-==============================================  ======  =======
+================================================  ======  =======
+Step                                              Cycles  Ends at
+================================================  ======  =======
+Holding stage, detection and LLR write            5       5
+Pass-one load                                     33      38
+Pass one, 12 layers of 7                          84      122
+Last write-back and syndrome                      3       125
+First soft symbols written                        3       128
+Canceller fill and 256 cycles                     264     392
+Last cleaned sample written back                  3       395
+Pass-two load ends behind it, with re-detection   2       397
+Pass two                                          84      481
+Last write-back and syndrome                      3       484
+28 output words and output register               30      514
+================================================  ======  =======
 
 This leaves 66 cycles against the 580 of the specification. The canceller's fill assumes that
 the echo window of its first sample pair was prefetched from the transmit history during pass

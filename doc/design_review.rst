@@ -1,0 +1,87 @@
+openbill-icd design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only
+the requirements and the plan. Each worked concrete cases through it. The findings and the fixes
+taken into the plan are below, with the test or run that covers each one. A second reading of
+the plan, again with nothing run, gave the cases R1 to R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 26 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. With every codeword failing pass one, pass two of ``k`` ends 514 cycles after its pass one starts, past the 512 of two periods, so each codeword slips a cycle until latency passes 580 and arrival overwrites an unread LLR slot. Reordering the passes needs a two-deep decision buffer and can deadlock.
+     - serious
+     - Pass-two load starts once the decoder is free and no earlier than 37 cycles before the canceller ends, and reads a column only after its write-back. Pass two of ``k`` runs before pass one of ``k + 2``.
+     - ``+test=workload`` (150 or more back-to-back failing codewords, latency held at its first value, every output against the model), ``+test=fcc`` (fail, converge, converge), FIGURE cycles_per_codeword and latency_cycles
+   * - 2. The first pair after idle is lost when the port registers sit behind the arrival gate, and the last pair when the gate closes before the stores are written.
+     - serious
+     - Port registers and a two-pair holding stage on the ungated clock, gate held open until the last write.
+     - ``+test=framing`` (idle gaps of varied length, a marker in the first cycle after idle and after reset, a codeword ending just before idle)
+   * - 3. Coefficient writes during traffic mix old and new taps within one codeword.
+     - serious
+     - Shadow bank, and a commit into the working bank at a canceller codeword boundary, with a pending bit.
+     - ``+test=commit`` (every coefficient rewritten under full load, commits at random times, each codeword matched to one set)
+   * - 4. A reset of one domain alone corrupts a crossing, or the AXI slave answers OKAY for ``clk`` registers still in reset.
+     - serious
+     - Synchronizers that assert and release on the clock, synchronous resets elsewhere, crossing flops reset in their own domain, SLVERR while ``CORE_RESET``.
+     - ``+test=resets`` (each reset alone and both, mid-traffic, in each cycle of a crossing, at minimum length, random start, an access in the first cycle after each reset)
+   * - 5. The first codeword after reset or idle takes taps from soft symbols and transmit words never written, and X reaches the PCS in four-state simulation.
+     - serious
+     - Previous soft symbols count only when the previous codeword ended in the cycle before, the transmit ring is written by time with a fill count, and earlier taps see zero.
+     - Four-state simulation through a first codeword that needs pass two, and model comparison of the first codeword after reset and after idle (``+test=framing``)
+   * - 6. The cold echo window costs 33 to 39 cycles more than budgeted.
+     - minor
+     - Prefetch of the window during pass one, stated in the latency table.
+     - ``+test=latency``, FIGURE latency_cycles
+   * - 7. A gap in ``fe_valid`` inside a codeword misaligns the echo taps.
+     - minor
+     - A gap or an early marker is a framing error in the status, with no pass two.
+     - ``+test=framing``
+   * - 8. The decoder is estimated below its own floor, so the block may be 88,000 to 105,000 cells at C = 8, near the machine's limit.
+     - serious
+     - Estimates corrected (about 89,000 cells at C = 8, 68,000 at C = 4), and C set nearest 80,000 from the trial synthesis.
+     - Trial synthesis cell count at C = 8 and the choice of C, in the run records
+   * - 9. The stated dependency gap gave a six-cycle layer, not seven.
+     - minor
+     - Five stages restated, the dependent read six cycles after the last read.
+     - Decoder unit run that measures the layer period and iteration length for each C
+   * - 10. The LLR macros covered the middle of the west edge, where the ``fe_`` and ``tx_`` pins go.
+     - minor
+     - LLR macros as a two-by-two block in the north-west corner.
+     - Floorplan check in CI (pin sides, macro positions and orientation)
+   * - 11. The re-detect unit in the east sent the pass-two load across the die twice.
+     - minor
+     - Re-detect placed between the FFE history and the register file.
+     - Placed timing report of the pass-two load path
+   * - R1. A commit that waits for a failing codeword can copy a half-written second tap set written meanwhile.
+     - serious
+     - Copy at once when the canceller is idle, else at its next codeword boundary, and stall shadow writes while pending.
+     - ``+test=commit`` (commit pending on a good link, writes stalled while pending)
+   * - R2. Flops behind closed clock gates never see the synchronous reset, so a codeword waiting in the decision buffer leaves after reset.
+     - serious
+     - Every ``clk`` gate is forced open while the synchronized reset is asserted, and the minimum reset length covers it.
+     - ``+test=resets`` (reset while a codeword waits in the decision buffer)
+   * - R3. A gap in ``tx_valid`` shifts every later echo tap of the codeword.
+     - serious
+     - Transmit ring written by time with a valid bit per cycle, so silent symbols count as zero and later ones keep their time.
+     - ``+test=workload`` and ``+test=commit`` with ``tx_valid`` gaps, against the model
+   * - R4. Two early markers let a later codeword overwrite the FFE slot of a good codeword before its pass two.
+     - serious
+     - At an early marker the new codeword takes the short one's slots, and the short one is never decoded.
+     - ``+test=framing`` (two early markers around a good codeword that needs pass two)
+   * - R5. The decoder has about 12 spare cycles at full load, not 33.
+     - serious
+     - Pass two budgeted at 124 cycles, both passes share a margin of 12 cycles, and the 33 cycles belong to the canceller.
+     - ``+test=workload`` (FIGURE cycles_per_codeword over 150 codewords)
+
+Checked and found sound in the review: the code structure (degrees three and 24, rate 7/8, the
+same number of missing block columns per lane at C = 2, 4 and 8, girth six, invertible parity
+part), the fixed-point widths, memory capacities, word layouts and port rates, slot lifetimes
+under the corrected schedule, pin counts per edge, macro area (3,134.6 um2), macro and port
+timing, rotator path estimates, and the estimated idle and partial-load power ratios. Insertion
+delay, skew and IR drop could not be judged from the plan and are left to runs.
