@@ -46,10 +46,17 @@ Port                   Dir  Width  Function
 ``extract_app``        out  256    32 APP values of 8 bits, one cycle after ``extract_valid``
 =====================  ===  =====  ==========================================================
 
-``start`` may follow the last load in the next cycle, and ``done`` comes at most
-``28 * iterations + 3`` cycles after ``start`` at C = 8 (36 and 52 per iteration at C = 4 and
-2). A load may write column ``b`` in any cycle after the extraction has asked for column
-``b``, so a load can run one cycle behind an extraction.
+``start`` may follow the last load in the next cycle, and ``done`` comes exactly
+``28 n + 3`` cycles after ``start`` at C = 8, ``36 n + 7`` at C = 4 and ``52 n + 15`` at C = 2,
+for ``n`` iterations. The last layer needs ``24 / C`` write cycles at one write per lane, which
+is where the longer tails at C = 4 and 2 come from. ``busy`` is high from the cycle after
+``start`` through the cycle of ``done``, and ``region`` is sampled with ``start``. ``done`` and
+``converged`` come from the syndrome flags through a short OR tree, so the control unit registers
+them at its input.
+
+A load may write column ``b`` in any cycle after the extraction has asked for column ``b``, so a
+load can run one cycle behind an extraction. No load may come while ``busy`` is high, and
+``start`` comes no sooner than two cycles after ``done``.
 
 icd_mapper
 ----------
