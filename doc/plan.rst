@@ -294,7 +294,10 @@ Last write-back and syndrome                      3       484
 This leaves 66 cycles against the 580 of the specification. The canceller's fill assumes that
 the echo window of its first sample pair was prefetched from the transmit history during pass
 one, in read slots that are free then. Without it the cold window would cost up to 39 more
-cycles.
+cycles. At full load the transmit stream takes every read slot, so there is nothing free to
+prefetch in. There the window runs on from the previous codeword instead: when a codeword starts
+256 cycles after the one before it, the window is already in place as that run ends, and the
+next run follows with no gap.
 
 At full load every codeword fails pass one and one codeword arrives every 256 cycles. Counting
 from codeword ``n``'s last pair, pass one of ``n + 1`` holds the decoder until cycle 381. Only
@@ -327,6 +330,9 @@ aligned, so no synchronizer is used between them. The AXI slave and its register
 ``axi_clk``. Coefficients are written to a shadow bank there. A commit copies the shadow bank
 into the working bank in the ``clk`` domain at once when the canceller is idle, and otherwise
 at the boundary before its next codeword, so a codeword is never cancelled with mixed taps.
+Back-to-back runs overlap by the canceller's fill, so the boundary is the cycle in which the tap
+stage is empty or holds the last pair of a run. A commit that is pending when a run starts is
+used by that run.
 While a commit is pending, AXI writes to the shadow bank and to ``COMMIT`` are stalled, so the
 wait is bounded by one canceller run (about 270 cycles of ``clk``).
 

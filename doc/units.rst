@@ -94,9 +94,9 @@ Port                   Dir  Width  Function
 ``soft_slot``          in   1      its soft-symbol slot
 ``previous_valid``     in   1      the previous codeword's soft symbols apply
 ``start_time``         in   12     time of the codeword's first pair
-``run_parity``         out  1      ``bank_parity`` as it was at ``start``
-``busy``               out  1      high from ``start`` to ``done``
-``columns_written``    out  6      block columns written back since ``start`` (0 to 32)
+``run_parity``         out  1      parity of the bank that the finishing run used, with ``done``
+``busy``               out  1      high from the cycle after ``start`` to ``done``
+``columns_written``    out  6      block columns of the oldest unfinished run written back
 ``done``               out  1      one-cycle pulse after the last write-back
 ``soft_read_*``        out         to the mapper
 ``ffe_read_address``   out  7      read in phase 0
@@ -106,11 +106,22 @@ Port                   Dir  Width  Function
 ``ffe_write_data``     out  128    16 cleaned samples
 =====================  ===  =====  ==========================================================
 
-The previous codeword's soft symbols sit in the other soft slot. The canceller copies the working
-bank from ``shadow_bank`` in a cycle in which ``commit_request`` is high, ``commit_ack`` is low
-and no codeword is running, and no codeword starts in that cycle. The transmit capture runs on
-the ungated clock, takes the ``tx_`` ports, holds the transmit history macro and serves the
-canceller's reads. Its port list towards the canceller belongs to those two units.
+The previous codeword's soft symbols sit in the other soft slot, and the canceller reads its
+columns 30 and 31 in the first frame of a run. Soft-symbol column ``b`` must be written before
+phase 2 of the frame in which FFE column ``b`` is read. The canceller copies the working bank from
+``shadow_bank`` in a cycle in which ``commit_request`` is high, ``commit_ack`` is low, and its tap
+stage is empty or holds the last pair of a run, so every run uses exactly one bank. ``start`` is
+queued one deep: a new one may come while ``busy`` is low, or once ``columns_written`` of the run
+in flight is above zero. The control unit keeps the canceller's root gate open while
+``commit_request`` or ``commit_ack`` is high.
+
+The transmit capture runs on the ungated clock, takes the ``tx_`` ports, holds the transmit
+history macro and serves the canceller through an echo window of 33 pairs (198 bits, each
+symbol as positive, outer and inner flags). It writes in phase 0 and reads in phase 2 of every
+four cycles. The control unit hints the next start time with ``prefetch_request`` and
+``prefetch_time`` at least 40 cycles ahead, and a run launches in phase 7 once the window is
+ready at its start time. A window that sat idle for 2,048 cycles is taken as stale and sought
+anew, which keeps the 12-bit time from aliasing.
 
 icd_redetect
 ------------
