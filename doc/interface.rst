@@ -57,8 +57,8 @@ Gap               ``fe_valid`` is low in a cycle after a codeword's marker and b
                   pair. Pairs keep counting on valid cycles only. The codeword is decoded in pass
                   one, gets no pass two, and is sent with status bit 4.
 Early marker      A marker comes before the current codeword's 256th pair. The short codeword
-                  is dropped and never sent. The new codeword takes its slots and is sent with
-                  status bit 5.
+                  is dropped and never sent. The new codeword takes its slots, is decoded like
+                  any other (pass two included) and is sent with status bit 5.
 Late marker       A valid pair without a marker follows a codeword's 256th pair, or comes before
                   the first marker after reset. Such pairs are dropped up to the next marker, and
                   that codeword is sent with status bit 6.
@@ -165,7 +165,7 @@ the domain's clock at which its reset pin is sampled high.
 ==============  ===================================================================================
 Reset           Effect
 ==============  ===================================================================================
-``rst_n``       Minimum 8 ``clk`` cycles low. From the second ``clk`` edge after the pin falls,
+``rst_n``       Minimum 8 ``clk`` cycles low. From the third ``clk`` edge after the pin falls,
                 every ``clk`` flop is reset, every ``clk`` clock gate is open, codewords in flight
                 are discarded without output, ``pcs_*`` outputs are zero, ``CTRL`` returns to
                 0x3, the working bank to zero and the counters to zero. A pending commit is
