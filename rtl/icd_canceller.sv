@@ -505,9 +505,13 @@ module icd_canceller (
                                              : samples_saved[16*3'(final_pair - 3'd2) +: 16];
 
   // Cleaned block column
+  // One fixed slice per pair: a slice write at a variable offset comes back from a written-out
+  // netlist as a select with a negative base, which the simulator misreads.
   always_ff @(posedge clk) begin
-    if (stage_valid[REGISTERS - 1]) begin
-      cleaned[16*final_pair +: 16] <= final_cleaned;
+    for (int pair = 0; pair < 8; pair++) begin
+      if (stage_valid[REGISTERS - 1] && (final_pair == 3'(pair))) begin
+        cleaned[16*pair +: 16] <= final_cleaned;
+      end
     end
   end
 

@@ -96,9 +96,15 @@ module icd_tx_capture (
   end
 
   // Packer
+  // One fixed slice per phase, as a slice write at a variable offset comes back from a
+  // written-out netlist as a select with a negative base, which the simulator misreads.
   always_ff @(posedge clk) begin
-    pack_symbols[4*phase +: 4] <= port_symbol;
-    pack_valid[phase] <= port_valid;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (phase == 2'(slot)) begin
+        pack_symbols[4*slot +: 4] <= port_symbol;
+        pack_valid[slot] <= port_valid;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
