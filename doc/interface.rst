@@ -152,7 +152,9 @@ Access to ``CTRL`` or a counter while       SLVERR, no effect, reads give zero
 Counter read while the counter changes      the value before or after the change, never a mix
 ==========================================  ===========================================
 
-A ``CTRL`` write reaches the datapath within two ``clk`` cycles of the write's edge. A codeword
+``COMMIT_PENDING`` clears one ``axi_clk`` edge after the copy, so for that one edge STATUS can
+show the commit pending with the new ``BANK_PARITY``. A ``CTRL`` write reaches the datapath
+within two ``clk`` cycles of the write's edge. A codeword
 takes ``CTRL.PASS2_EN`` as it is when its pass one ends.
 
 Resets

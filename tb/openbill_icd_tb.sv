@@ -1615,8 +1615,12 @@ module openbill_icd_tb;
                 if (data[0]) begin
                   stalled_reads++;
                 end
+                // A read at the write's own edge returns the value before the write. A later read
+                // after a stalled COMMIT sees that new request pending, or copied once pending has
+                // cleared; pending stays set for one axi_clk edge after the copy turns the parity.
                 if (stalled_accept >= 0 && accept >= stalled_accept) begin
-                  if (data[2] == old_parity || (data[0] && round % 3 != 2)) begin
+                  if (round % 3 == 2 && accept > stalled_accept ? (!data[0] && data[2] != old_parity)
+                                                                : (data[2] == old_parity || data[0])) begin
                     fail($sformatf("write accepted at %0d before the commit was copied (STATUS %h at %0d)",
                                    stalled_accept, data, accept));
                   end
