@@ -242,6 +242,11 @@ module openbill_icd_tb;
     core_seen_reset = 1'b1;
     core_reset_count++;
     core_reset_cycle = cycle;
+
+    // t(u) is zero before the first cycle after reset
+    for (int i = 0; i < 8192; i++) begin
+      port_transmit[i] = 0;
+    end
     sent_count = 0;
     pass_two_count = 0;
     failed_count = 0;
@@ -1350,6 +1355,12 @@ module openbill_icd_tb;
     bit [31:0] data;
     int strong_bank [TAPS];
     configure();
+
+    // A codeword through the canceller just before the reset leaves transmit symbols in the
+    // window and the history, and none of them may reach the first codeword after reset
+    plan_codeword(PROFILE_FAIL);
+    drain(50);
+    results.delete();
 
     // Marker at the first edge after rst_n release, echo taps reaching into reset.
     // rst_n clears the working bank but not the shadow bank, so a commit after release brings the taps back.
