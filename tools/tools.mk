@@ -4,6 +4,9 @@
 SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 4
 
+# Options of laypnr beyond OpenROAD's, which the layout scripts read if given
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
 # Wall time of each step, in seconds, appended to LOG.times
 timed = start=$$(date +%s); $(1); status=$$?; echo "$(notdir $(2)) $$(( $$(date +%s) - start ))" >> $(dir $(2))times.txt; test $$status -eq 0
 
