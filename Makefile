@@ -1,11 +1,11 @@
 # openbill_icd implementation flow
 
 TOP := openbill_icd
-# The trial synthesis gave 148,752 cells at 8 block columns a cycle, 113,319 at 4 and
-# 90,540 at 2, so the block is built at 2, the count nearest 80,000.
-BLOCKS_PER_CYCLE ?= 2
+# The lane count is the RTL's own default, set from the trial synthesis (see runs/)
+BLOCKS_PER_CYCLE := $(shell sed -n 's/.*parameter int BLOCKS_PER_CYCLE = \([0-9]*\).*/\1/p' rtl/openbill_icd.sv)
 RTL_FILE_LIST ?= rtl/files.f
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 BUILD ?= build/flow
 LOGS := $(BUILD)/logs
@@ -26,16 +26,22 @@ export SDC_SHIFT_FILE := $(abspath $(SDC_SHIFT))
 export SDC_HELPER_DIR := /opt/signoff
 export NETLIST := $(abspath $(BUILD)/synth/$(TOP).v)
 
+FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v .lef .spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
+
 RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILE_LIST) 2>/dev/null)
-LAYOUT_COMMON := flow/libraries.tcl
+LAYOUT_COMMON := flow/libraries.tcl tools/layout_hooks.tcl
 
-.PHONY: flow synth floorplan place check_floorplan check_floorplan_bad picture clean_flow FORCE
+.PHONY: flow synth floorplan place cts route final check_clocks check_clocks_bad check_floorplan check_floorplan_bad picture clean_flow FORCE
 
-flow: place
+flow: place route
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/5_scan_swap.odb
 place: $(BUILD)/8_detail_place.odb $(REPORTS)/placed_timing_func.summary.rpt $(REPORTS)/placed_timing_shift.summary.rpt
+cts: $(BUILD)/11_shift_hold.odb
+route: $(BUILD)/13_detail_route.odb
+final: $(BUILD)/final.gds $(BUILD)/final.png $(FINAL_VIEWS) $(REPORTS)/final_timing_func.summary.rpt $(REPORTS)/final_timing_shift.summary.rpt
+check_clocks: $(REPORTS)/clocks_func.pass $(REPORTS)/clocks_shift.pass
 
 # Content sums
 # A stage reruns when the content of its inputs or settings changes, not their dates:
@@ -71,6 +77,78 @@ $(eval $(call layout_stage,5_scan_swap,flow/scan/swap.tcl,$(BUILD)/4_pdn.odb))
 $(eval $(call layout_stage,6_global_place,flow/place.tcl,$(BUILD)/5_scan_swap.odb $(SDC_FUNC)))
 $(eval $(call layout_stage,7_scan_stitch,flow/scan/stitch.tcl,$(BUILD)/6_global_place.odb))
 $(eval $(call layout_stage,8_detail_place,flow/detail_place.tcl,$(BUILD)/7_scan_stitch.odb $(SDC_FUNC)))
+
+# Clock tree, repair and routing
+# These stages time both corners, from the constraints read again once the tree stands.
+LATE_COMMON := flow/corners.tcl flow/summary.tcl
+$(eval $(call layout_stage,9_cts,flow/cts.tcl,$(BUILD)/8_detail_place.odb $(SDC_FUNC) $(LATE_COMMON) tools/layout_hooks.tcl))
+$(eval $(call layout_stage,10_repair,flow/repair.tcl,$(BUILD)/9_cts.odb $(SDC_FUNC) $(LATE_COMMON)))
+$(eval $(call layout_stage,11_shift_hold,flow/shift_hold.tcl,$(BUILD)/10_repair.odb $(SDC_SHIFT) $(LATE_COMMON)))
+$(eval $(call layout_stage,12_global_route,flow/global_route.tcl,$(BUILD)/11_shift_hold.odb $(SDC_FUNC) $(LATE_COMMON)))
+$(eval $(call layout_stage,13_detail_route,flow/detail_route.tcl,$(BUILD)/12_global_route.odb $(SDC_FUNC) $(LATE_COMMON)))
+
+# Finished layout
+# Fill and the hand-off views from the routed database. The GDS is the DEF streamed by
+# KLayout with the cells' layouts; the memory macros have none.
+FINISH_DB := $(BUILD)/13_detail_route.odb
+PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_64x64.lef \
+  fakeregfile_128x64.lef fakeram7_256x32.lef)
+PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD)/sums/final.sum: flow/finish.tcl $(LATE_COMMON) tools/tools.mk $(FINISH_DB) FORCE
+	$(call content_sum,$(LAYOUT_VERSION))
+
+$(BUILD)/final.odb: $(BUILD)/sums/final.sum
+	export FINISH_DB=$(abspath $(FINISH_DB)); $(call layout,flow/finish.tcl,$(LOGS)/final.log)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef $(BUILD)/final.spef: $(BUILD)/final.odb
+	@test -s $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	$(call timed,$(PYTHON_EXE) flow/gds_merge.py --def $< --gds $@ --platform $(PLATFORM_DIR) \
+	  --lef $(PLATFORM_LEFS) --cells $(PLATFORM_GDS) --empty 'fake(regfile|ram7)_.*' > $(LOGS)/final_gds.log 2>&1,$(LOGS)/final_gds.log) \
+	  || { tail -n 20 $(LOGS)/final_gds.log; exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
+	@test -s $@
+
+# Timing views, one session a corner
+$(BUILD)/final_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing_view.tcl $(SDC_FUNC)
+	export VIEW_CORNER=$*; $(call layout,flow/timing_view.tcl,$(LOGS)/final_view_$*.log)
+
+$(BUILD)/final_func.sdc: $(SDC_FUNC)
+	cp $< $@
+
+$(BUILD)/final_shift.sdc: $(SDC_SHIFT)
+	cp $< $@
+
+# Final timing and clocks in each mode
+$(REPORTS)/final_timing_%.summary.rpt: $(BUILD)/final.odb $(BUILD)/final.spef flow/final_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	export TIMING_MODE=$*; $(call layout,flow/final_timing.tcl,$(LOGS)/final_timing_$*.log)
+
+# The specification's limits on insertion delay and skew, at every corner
+# The stamp is made only when the check passes, so a failing check runs again.
+$(REPORTS)/clocks_%.pass: $(BUILD)/final.odb flow/measure_clocks.tcl flow/corners.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@rm -f $@
+	export CLOCK_MODE=$* CLOCK_DB=$(abspath $<); $(call layout,flow/measure_clocks.tcl,$(LOGS)/clocks_$*.log)
+	@grep -E '^(clk|axi_clk) ' $(REPORTS)/clocks_$*.rpt
+	@touch $@
+
+# The clock check must fail on a layout with one branch of clk on slow buffers
+check_clocks_bad: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/cases
+	export CASE_IN=$(abspath $<) CASE_OUT=$(abspath $(BUILD)/cases/clock_late_branch.odb); \
+	  $(call layout,tests/cases/clock_late_branch.tcl,$(LOGS)/case_clock_late_branch.log)
+	@export CLOCK_MODE=func CLOCK_DB=$(abspath $(BUILD)/cases/clock_late_branch.odb) REPORT_DIR=$(abspath $(BUILD)/cases); \
+	if $(call layout_status,flow/measure_clocks.tcl,$(LOGS)/check_clocks_bad.log); then \
+	  echo "check_clocks passed a layout with a slow branch of clk"; exit 1; \
+	else \
+	  grep -E 'FAIL' $(BUILD)/cases/clocks_func.rpt; echo "check_clocks failed on the bad case, as it must"; \
+	fi
 
 # Placed timing in each mode
 define timing_report
@@ -110,3 +188,8 @@ $(BUILD)/placed.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# Landing checks, the test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -368,20 +368,24 @@ Floorplan and power grid
 
 The outline is 3:2 and starts at 56% utilization, counted as cell and macro area over the core.
 With about 14,000 um2 of cells after scan and 3,135 um2 of macros, that is a core of about
-215 x 143 um. It is fixed at RTL freeze from the trial netlist. The macro pins are on one edge of
-each macro, and every macro faces its pins towards the logic that it serves.
+215 x 143 um. It is fixed at RTL freeze from the trial netlist. The macro pins are M4 squares
+on one edge of each macro, with the supply bars close behind them, so the router can reach them
+only along their own M4 tracks. Every macro therefore stands upright, its pins on its east or
+west edge, and the macros stand in pairs that face each other across a channel of rows, so that
+every pin faces logic. A macro turned to put its pins north or south left hundreds of pins with
+no access point in the first routing run.
 
 ===============  ==============================================================================
 Region           Contents
 ===============  ==============================================================================
 West, middle     ``fe_`` and ``tx_`` pins, arrival and transmit capture
 North-west       four channel LLR macros as a two-by-two block in the corner
-South-west,      FFE history, transmit history and soft-symbol macros in a row along the south
-south            edge, the canceller above them, re-detect between the FFE history and the
-                 register file
+South-west,      FFE history, transmit history and soft-symbol macros in a row of facing pairs
+south            along the south edge, the canceller above them, re-detect between the FFE
+                 history and the register file
 Centre           APP register file in lane columns, rotators between it and the check-node array
-North            eight check-node macros in a row along the north edge above the check-node
-                 array, AXI logic north-west of centre
+North            eight check-node macros in a row of facing pairs along the north edge above the
+                 check-node array, AXI logic north-west of centre
 East             output unit, decision buffer, ``pcs_`` pins
 South            test pins
 ===============  ==============================================================================

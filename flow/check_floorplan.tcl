@@ -102,7 +102,7 @@ proc check_group {name insts count edge placement} {
   set problems {}
   foreach inst $insts {
     set facing [pin_edge $inst]
-    if {$facing ne $edge} {
+    if {$facing ni $edge} {
       lappend problems "[$inst getName] pins face $facing"
     }
     if {![string match FIRM [$inst getPlacementStatus]] && ![string match *LOCKED* [$inst getPlacementStatus]] && ![string match FIXED [$inst getPlacementStatus]]} {
@@ -142,11 +142,13 @@ proc check_group {name insts count edge placement} {
     [expr {[llength $problems] ? [join $problems "; "] : "$count macros, pins $edge"}]
 }
 
+# Every macro stands upright, its pins on its west or east edge, since M4 pins on a north
+# or south edge cannot be reached cleanly.
 check_group channel_llr [macros_of fakeregfile_64x64 *u_llr_store*] 4 east north_west
-check_group check_node [macros_of fakeregfile_32x46 u_decoder.*] 8 south north_row
-check_group ffe_history [macros_of fakeregfile_128x64 *u_ffe_store*] 2 north south_row
-check_group transmit_history [macros_of fakeram7_256x32 u_tx_capture.*] 1 north south_row
-check_group soft_symbol [macros_of fakeregfile_64x64 u_mapper.*] 2 north south_row
+check_group check_node [macros_of fakeregfile_32x46 u_decoder.*] 8 {east west} north_row
+check_group ffe_history [macros_of fakeregfile_128x64 *u_ffe_store*] 2 {east west} south_row
+check_group transmit_history [macros_of fakeram7_256x32 u_tx_capture.*] 1 {east west} south_row
+check_group soft_symbol [macros_of fakeregfile_64x64 u_mapper.*] 2 {east west} south_row
 
 # Macros inside the core, apart from each other and on the manufacturing grid
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {}]

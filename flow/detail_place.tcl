@@ -24,7 +24,12 @@ repair_design
 # the ones that need a change of logic. Legalizing the first round's cells costs about 40 ps
 # on the worst path, which a second round wins back. The clock tree stage repairs again with
 # real clocks.
-report_failing_paths -format tsv -file $::env(REPORT_DIR)/placed_before_repair.failing.tsv
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+if {[llength [info procs write_failing_ends]]} {
+  write_failing_ends $::env(REPORT_DIR)/placed_before_repair.failing.tsv
+}
 puts "Before repair: setup [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
 foreach round {1 2} {
   repair_timing -setup

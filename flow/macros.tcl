@@ -98,31 +98,47 @@ foreach inst $llr position {0 1 2 3} {
 }
 set llr_right [expr {[lindex $column_x 1] + $llr_width}]
 
-# Check-node store
-# A row along the north edge, turned so that the pins face south onto the check-node
-# array. The row is centred on the core unless that would reach into the LLR block.
-set check [find_macros fakeregfile_32x46 u_decoder.* 8]
-set check_width [macro_width [lindex $check 0] R90]
-set check_height [macro_height [lindex $check 0] R90]
-set row_width [expr {8 * $check_width + 7 * $gap}]
-set x [expr {max(($core_left + $core_right - $row_width) / 2, $llr_right + 4 * $halo)}]
-foreach inst $check {
-  place_on_tracks $inst $x [expr {$core_top - $check_height}] R90
-  set x [expr {$x + $check_width + $gap}]
+# Facing pairs
+# Every macro stands upright, its pins on its west or east edge. The pins are M4 squares
+# with the supply bars close behind them, so they can be reached only by M4 wires along
+# their own tracks: a turned macro, with its pins on a north or south edge, leaves them
+# to vias that break the end-of-line rules. Two macros face each other across a channel
+# of rows, the left one mirrored so that its pins face east, and the pairs stand two
+# halos apart.
+proc place_pairs {insts x y} {
+  set position 0
+  foreach inst $insts {
+    if {$position % 2 == 0} {
+      place_on_tracks $inst $x $y MY
+      set x [expr {$x + [macro_width $inst MY] + $::llr_channel}]
+    } else {
+      place_on_tracks $inst $x $y R0
+      set x [expr {$x + [macro_width $inst R0] + $::gap}]
+    }
+    incr position
+  }
+  return $x
 }
 
+# Check-node store
+# A row of four pairs along the north edge, over the check-node array, centred on the
+# core unless that would reach into the LLR block.
+set check [find_macros fakeregfile_32x46 u_decoder.* 8]
+set check_width [macro_width [lindex $check 0] MY]
+set check_height [macro_height [lindex $check 0] MY]
+set row_width [expr {8 * $check_width + 4 * $llr_channel + 3 * $gap}]
+set x [expr {max(($core_left + $core_right - $row_width) / 2, $llr_right + 4 * $halo)}]
+place_pairs $check $x [expr {$core_top - $check_height}]
+
 # South row
-# FFE history in the south-west corner, then the transmit history and the soft-symbol
-# store, turned so that the pins face north onto the canceller and the re-detect unit.
+# FFE history in the south-west corner, then the transmit history beside the first
+# soft-symbol macro, and the second soft-symbol macro alone with its pins facing east onto
+# the re-detect unit.
 set south [concat \
   [find_macros fakeregfile_128x64 *u_ffe_store* 2] \
   [find_macros fakeram7_256x32 u_tx_capture.* 1] \
   [find_macros fakeregfile_64x64 u_mapper.* 2]]
-set x $core_left
-foreach inst $south {
-  place_on_tracks $inst $x $core_bottom R270
-  set x [expr {$x + [macro_width $inst R270] + $gap}]
-}
+place_pairs $south $core_left $core_bottom
 
 # Keep-out
 # Rows are cut one halo from every macro, so no cell sits against a macro's edge.
