@@ -193,3 +193,29 @@ clean_flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Routed results: router markers, antennas and slack, unless listed as open
+.PHONY: check_flow_results check_flow_results_bad
+check_flow_results:
+	python3 scripts/check_flow_results.py
+
+# The check must fail on a routed summary with three router markers
+check_flow_results_bad:
+	@if python3 scripts/check_flow_results.py tests/cases/routed_with_markers.rpt; then \
+	  echo "check_flow_results passed a layout with router markers"; exit 1; \
+	else \
+	  echo "check_flow_results failed on the bad case, as it must"; \
+	fi
+
+# SLVT share of the routed cells
+.PHONY: check_slvt check_slvt_bad
+check_slvt: $(BUILD)/final.def
+	python3 scripts/check_slvt.py $<
+
+# The check must fail on a layout with two SLVT cells of three
+check_slvt_bad:
+	@if python3 scripts/check_slvt.py tests/cases/slvt_heavy.def; then \
+	  echo "check_slvt passed a layout over the limit"; exit 1; \
+	else \
+	  echo "check_slvt failed on the bad case, as it must"; \
+	fi

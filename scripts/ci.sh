@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Landing checks: sign-off's function checks, the flow at full size through detailed routing,
+# its routed results, the floorplan check and the early sign-off on the placed layout.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+verdict() {
+  # signoff exits 0 on PASS, OPEN and PARTIAL; the last line names the verdict
+  local log=$1
+  tail -n 1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+signoff_only() {
+  local out=build/signoff/ci-function.log
+  mkdir -p build/signoff
+  signoff run signoff/openbill_icd.toml --only "$1" -j 8 --out build/signoff/ci-function 2>&1 | tee "$out"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && verdict "$out"
+}
+
+signoff_early() {
+  local out=build/signoff/ci-early.log
+  mkdir -p build/signoff
+  signoff run signoff/openbill_icd.toml --early "$1" -j 8 2>&1 | tee "$out"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && verdict "$out"
+}
+
+step function signoff_only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
+step flow make flow LAYOUT_THREADS=8
+step flow-results make check_flow_results
+step flow-results-bad make check_flow_results_bad
+step slvt python3 scripts/check_slvt.py build/flow/13_detail_route.def
+step slvt-bad make check_slvt_bad
+step floorplan-check make check_floorplan
+step floorplan-check-bad make check_floorplan_bad
+step early signoff_early build/flow/8_detail_place.def
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${names[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
