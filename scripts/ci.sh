@@ -32,7 +32,7 @@ verdict() {
 signoff_only() {
   local out=build/signoff/ci-function.log
   mkdir -p build/signoff
-  signoff run signoff/openbill_icd.toml --only "$1" -j 8 --out build/signoff/ci-function 2>&1 | tee "$out"
+  signoff run signoff/openbill_icd.toml --only "$1" -j "${CI_CORES:-12}" --out build/signoff/ci-function 2>&1 | tee "$out"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && verdict "$out"
 }
@@ -40,7 +40,7 @@ signoff_only() {
 signoff_early() {
   local out=build/signoff/ci-early.log
   mkdir -p build/signoff
-  signoff run signoff/openbill_icd.toml --early "$1" -j 8 2>&1 | tee "$out"
+  signoff run signoff/openbill_icd.toml --early "$1" -j "${CI_CORES:-12}" 2>&1 | tee "$out"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && verdict "$out"
 }

@@ -471,6 +471,7 @@ package icd_model_pkg;
     bit pending_early;
     bit pending_late;
     bit dropping_disabled;
+    int disabled_pairs;
     int started;
     bit ambiguous;
 
@@ -486,6 +487,7 @@ package icd_model_pkg;
       pending_early = 1'b0;
       pending_late = 1'b0;
       dropping_disabled = 1'b0;
+      disabled_pairs = 0;
       ambiguous = 1'b0;
     endfunction
 
@@ -513,6 +515,7 @@ package icd_model_pkg;
         end
         if (!enable) begin
           dropping_disabled = 1'b1;
+          disabled_pairs = 1;
           pending_early = 1'b0;
           return null;
         end
@@ -528,7 +531,11 @@ package icd_model_pkg;
         current.previous_valid = last_end_cycle == cycle - 1;
         current.previous = current.previous_valid ? last_codeword : null;
       end else if (current == null) begin
-        if (!dropping_disabled) begin
+        // A disabled marker drops its own 256 pairs, and a pair after them is late
+        if (dropping_disabled && disabled_pairs < PAIRS) begin
+          disabled_pairs++;
+        end else begin
+          dropping_disabled = 1'b0;
           pending_late = 1'b1;
         end
         return null;

@@ -1342,6 +1342,26 @@ module openbill_icd_tb;
     write_register(ADDRESS_CTRL, 32'h3);
     wait_cycles(4);
 
+    // Pairs past the 256 of a disabled marker are late pairs of the next codeword
+    fork
+      write_register(ADDRESS_CTRL, 32'h2);
+      begin
+        wait (write_accepted);
+        plan_idle(2);
+        plan_codeword(PROFILE_GOOD);
+        plan_codeword(PROFILE_GOOD, 9, 1'b0);
+        plan_idle(20);
+      end
+    join
+    drain(50);
+    write_register(ADDRESS_CTRL, 32'h3);
+    wait_cycles(4);
+    plan_codeword(PROFILE_GOOD);
+    drain(50);
+    if (results[results.size() - 1].status[6] != 1'b1) begin
+      fail("pairs after a disabled marker's 256th pair did not flag the next codeword late");
+    end
+
     // Codeword ending just before a long idle
     plan_codeword(PROFILE_PASS_TWO);
     plan_idle(300);
@@ -1410,6 +1430,54 @@ module openbill_icd_tb;
     end
     check_counters();
   endtask
+
+  // SWEEP_BEGIN temporary
+  task automatic test_sweep();
+    int gap;
+    int shape;
+    int count;
+    configure();
+    gap = 0;
+    shape = 0;
+    count = 1;
+    void'($value$plusargs("gap=%d", gap));
+    void'($value$plusargs("shape=%d", shape));
+    void'($value$plusargs("count=%d", count));
+    for (int k = 0; k < count; k++) begin
+      case (shape)
+        0: begin
+          plan_idle(gap + k);
+          plan_codeword(PROFILE_FAIL);
+          drain(50);
+        end
+        1: begin
+          plan_codeword(PROFILE_FAIL);
+          plan_codeword(PROFILE_FAIL);
+          plan_idle(gap + k);
+          plan_codeword(PROFILE_FAIL);
+          plan_codeword(PROFILE_GOOD);
+          drain(50);
+        end
+        2: begin
+          plan_codeword(PROFILE_FAIL);
+          plan_idle(gap + k);
+          plan_codeword(PROFILE_GOOD);
+          plan_codeword(PROFILE_FAIL);
+          drain(50);
+        end
+        default: begin
+          plan_codeword(PROFILE_FAIL);
+          plan_codeword(PROFILE_FAIL);
+          plan_codeword(PROFILE_FAIL);
+          plan_idle(gap + k);
+          plan_codeword(PROFILE_GOOD);
+          plan_codeword(PROFILE_GOOD);
+          drain(50);
+        end
+      endcase
+    end
+  endtask
+  // SWEEP_END
 
   // Short run for the four-state simulator: every output is checked for unknowns after reset
   task automatic test_xcheck();
@@ -2016,6 +2084,7 @@ module openbill_icd_tb;
       "axi": test_axi();
       "resets": test_resets();
       "xcheck": test_xcheck();
+      "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (expected.size() != 0 || plan.size() != 0) begin
