@@ -177,8 +177,10 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``icd_rf_32x46``,
 share.
 
 The sizing parameter ``BLOCKS_PER_CYCLE`` (C) is 2, 4 or 8. The trial synthesis counts the
-cells at C = 8, and C is then set to the value whose count lies nearest 80,000. The choice and
-its figures are recorded in ``runs/``.
+cells at C = 8, and C is then set to the value whose count lies nearest 80,000. It gave about
+153,000 cells at C = 8, 121,000 at C = 4 and 107,000 at C = 2, so the block is built at C = 2,
+with an iteration limit of one per pass. The figures and their causes are in the run records
+(trial synthesis). The estimates in the table above are the plan's, at C = 8.
 
 Data flow
 ~~~~~~~~~
@@ -339,9 +341,11 @@ wait is bounded by one canceller run (about 270 cycles of ``clk``).
 Each reset passes a two-flop synchronizer (``icd_reset_sync``) in its own domain, which asserts
 and releases it on that domain's clock, and every other flop takes a synchronous reset from it.
 Flops that launch into the other domain are reset from their own domain's synchronizer, so every
-crossing stays timed. While the synchronized ``rst_n`` is asserted, every clock gate of ``clk``
-is forced open so that every gated flop sees the reset, and the AXI slave answers accesses to
-``clk``-domain registers with SLVERR and no effect.
+crossing stays timed. While the synchronized ``rst_n`` is asserted, every root-level gate of
+``clk`` and every gate in front of flops that take a reset is forced open, so that every such flop
+sees the reset, and the AXI slave answers accesses to ``clk``-domain registers with SLVERR and no
+effect. The lower gates of the register-file columns and the check-node groups stand in front of
+datapath flops alone, which take no reset because a pass writes them before it reads them.
 
 Clock gates sit near the root of ``clk``, one each for arrival, decoder, mapper and extraction,
 canceller, pass-two load, output and coefficient writes, with gates for each block column of
