@@ -63,7 +63,9 @@ Late marker       A valid pair without a marker follows a codeword's 256th pair,
                   the first marker after reset. Such pairs are dropped up to the next marker, and
                   that codeword is sent with status bit 6.
 Disabled          A marker that arrives while ``CTRL.ENABLE`` is low starts no codeword, and its
-                  pairs are dropped without a status. A codeword already started completes.
+                  256 pairs are dropped without a status. Valid pairs after those, up to the next
+                  marker, are late pairs for that codeword (status bit 6). A codeword already
+                  started completes.
 ================  ==============================================================================
 
 The transmit port is sampled in every cycle. A pair of transmit symbols belongs to the same

@@ -293,7 +293,9 @@ Last write-back and syndrome                      3       484
 28 output words and output register               30      514
 ================================================  ======  =======
 
-This leaves 66 cycles against the 580 of the specification. The canceller's fill assumes that
+This leaves 66 cycles against the 580 of the specification. At C = 2, where each pass runs one
+iteration, a codeword alone in the block that runs both passes leaves 484 to 491 cycles after its
+last pair, the spread coming from the phase of the eight-cycle frame at which it arrives. The canceller's fill assumes that
 the echo window of its first sample pair was prefetched from the transmit history during pass
 one, in read slots that are free then. Without it the cold window would cost up to 39 more
 cycles. At full load the transmit stream takes every read slot, so there is nothing free to

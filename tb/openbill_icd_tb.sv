@@ -25,6 +25,9 @@ module openbill_icd_tb;
   localparam int PROFILE_FAIL = 2;
   localparam int PROFILE_MIXED = 3;
 
+  // Latency of a codeword alone in the block that runs both passes, at its best frame phase
+  localparam int LONE_LATENCY = 484;
+
   // Ports
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -1199,6 +1202,16 @@ module openbill_icd_tb;
         worst = results[i].latency;
       end
     end
+
+    // Output timing of a codeword alone in the block. Its canceller run launches in the first
+    // phase 7 after the soft symbols lead by five columns, so the latency varies only with the
+    // frame phase of its last pair, over one frame.
+    foreach (results[i]) begin
+      if (results[i].latency < LONE_LATENCY || results[i].latency > LONE_LATENCY + 7) begin
+        fail($sformatf("codeword %0d alone in the block: latency %0d, expected %0d to %0d", results[i].number,
+                       results[i].latency, LONE_LATENCY, LONE_LATENCY + 7));
+      end
+    end
     $display("FIGURE latency_cycles %0d", worst);
   endtask
 
@@ -1430,54 +1443,6 @@ module openbill_icd_tb;
     end
     check_counters();
   endtask
-
-  // SWEEP_BEGIN temporary
-  task automatic test_sweep();
-    int gap;
-    int shape;
-    int count;
-    configure();
-    gap = 0;
-    shape = 0;
-    count = 1;
-    void'($value$plusargs("gap=%d", gap));
-    void'($value$plusargs("shape=%d", shape));
-    void'($value$plusargs("count=%d", count));
-    for (int k = 0; k < count; k++) begin
-      case (shape)
-        0: begin
-          plan_idle(gap + k);
-          plan_codeword(PROFILE_FAIL);
-          drain(50);
-        end
-        1: begin
-          plan_codeword(PROFILE_FAIL);
-          plan_codeword(PROFILE_FAIL);
-          plan_idle(gap + k);
-          plan_codeword(PROFILE_FAIL);
-          plan_codeword(PROFILE_GOOD);
-          drain(50);
-        end
-        2: begin
-          plan_codeword(PROFILE_FAIL);
-          plan_idle(gap + k);
-          plan_codeword(PROFILE_GOOD);
-          plan_codeword(PROFILE_FAIL);
-          drain(50);
-        end
-        default: begin
-          plan_codeword(PROFILE_FAIL);
-          plan_codeword(PROFILE_FAIL);
-          plan_codeword(PROFILE_FAIL);
-          plan_idle(gap + k);
-          plan_codeword(PROFILE_GOOD);
-          plan_codeword(PROFILE_GOOD);
-          drain(50);
-        end
-      endcase
-    end
-  endtask
-  // SWEEP_END
 
   // Short run for the four-state simulator: every output is checked for unknowns after reset
   task automatic test_xcheck();
@@ -2084,7 +2049,6 @@ module openbill_icd_tb;
       "axi": test_axi();
       "resets": test_resets();
       "xcheck": test_xcheck();
-      "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (expected.size() != 0 || plan.size() != 0) begin
