@@ -10,25 +10,27 @@ with an AXI4-Lite control port at 675 MHz.
 ![Routed layout](doc/layout.png)
 
 The design is **not signed off**. The full design at `BLOCKS_PER_CYCLE = 2` is synthesized,
-placed, routed and streamed to GDS, and the layout flow's own timing is met at both corners. No
-whole `signoff` run has been made yet, and the power, IR-drop and scan-shift measurements are
-still to be written. The RTL is not frozen.
+placed, routed and streamed to GDS. Sign-off's timing and layout checks pass on that layout, but
+no whole `signoff` run has been made yet, and the power and IR-drop measurements are still to be
+written. The RTL is not frozen.
 
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit
-31dc91f (RTL as of 964682f). Layout figures come from `make final` on commit 9d5dc84, as the
-layout flow measures them at the slow (SS, 0.63 V, 100 C) and fast corners with 5% OCV and the
-specification's uncertainty; sign-off has not yet timed this layout.
+31dc91f (RTL as of 964682f). Layout figures come from `make final` on commit 9d5dc84 and from
+`signoff run --only` with the timing and layout groups on that layout
+([runs/signoff_layout_partial.rst](runs/signoff_layout_partial.rst)), at the slow (SS, 0.63 V,
+100 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's
+uncertainty.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock `clk` | 740.7 ps | setup WNS +12.2 ps at SS, TNS 0 (flow) | met in the flow, sign-off not run |
-| AXI clock `axi_clk`, synchronous 2:1 | 1481.4 ps | in the same run, no failing path | met in the flow |
-| Hold, SS and FF | 8 ps uncertainty | WNS +7.6 ps at FF, +24.4 ps at SS (flow) | met in the flow |
-| Modes | `func`, `shift` at 10 ns | both timed, shift hold repaired | met in the flow |
-| Insertion delay, both clocks | at most 380 ps | `clk` 318.0 ps, `axi_clk` 200.0 ps at SS | met |
-| Skew, both clocks | at most 60 ps | `clk` 32.4 ps, `axi_clk` 7.4 ps at SS | met |
+| Core clock `clk` | 740.7 ps | setup slack +19.2 ps at SS (sign-off) | met |
+| AXI clock `axi_clk`, synchronous 2:1 | 1481.4 ps | in the same run, no failing path | met |
+| Hold, every corner | 8 ps uncertainty | slack +3.5 ps at FF (sign-off) | met |
+| Modes | `func`, `shift` at 10 ns | both pass sign-off's slack check | met |
+| Insertion delay, both clocks | at most 380 ps | `clk` 318.0 ps, `axi_clk` 200.0 ps at SS (flow's own check) | met |
+| Skew, both clocks | at most 60 ps | `clk` 32.4 ps, `axi_clk` 7.4 ps at SS (flow's own check), 33.3 ps (sign-off) | met |
 | SLVT share | at most 32% | 13.0% of 128,693 cells | met |
 | Throughput, every codeword through pass two | at most 256 cycles per codeword | 255.91 (`+test=workload`, 152 codewords) | met |
 | Latency, last pair to last word | at most 580 cycles | 490 (`+test=latency`) | met |
@@ -37,22 +39,22 @@ specification's uncertainty; sign-off has not yet timed this layout.
 | Static IR drop | at most 2% per rail | not measured | open |
 | Outline | 3:2 at 56% starting utilization | die 247.05 x 164.70 um, core 240.57 x 160.38 um, 55.6% at start, 60.9% routed | met, not frozen |
 | Pin sides, macro placement, layers | the plan's floorplan, M1 to M7 | floorplan check passes; signals on M2 to M7 | met |
-| Router violations | none | 0 markers | met in the flow |
+| Router violations | none | 0 markers; sign-off's routing check passes | met |
 | Planned size | about 80,000 cells | 104,861 synthesized at C = 2, 128,693 routed | over, see runs |
 | Bench on the RTL | every run passes | 10 of 10 runs | met |
 | Coverage | 90% of lines and branches | passes | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met, 8 survivors |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met; 2 of 8 survivors caught since, 2 open |
 | Full sign-off | SIGNOFF PASS | not run | open |
 
 ## What is open
 
-- A whole `signoff` run in both modes, with gate-level simulation, equivalence, crossings,
-  power, IR drop, DRC and LVS. The routed design holds about 129,000 cells, above the 110,000
+- A whole `signoff` run in both modes, with gate-level simulation, equivalence, structure,
+  crossings, power, IR drop, DRC and LVS. The routed design holds about 129,000 cells, above the 110,000
   that sign-off is known to handle in one level on this machine, so that run may not fit.
-- The project's own power scripts for the full, partial and idle runs, the IR-drop analysis
-  against the assumed M8 feed points, the scan shift simulation through every chain, and the
-  equivalence proof of the routed netlist.
-- Eight surviving mutants, listed in the run records, still need better tests.
+- The project's own power scripts for the full, partial and idle runs, and the IR-drop analysis
+  against the assumed M8 feed points.
+- Two surviving mutants (22 and 102) have no test that reaches them; four more cannot change an
+  output at C = 2. The run record on the bench lists each.
 - The cell count lies well above the plan's estimate at every lane count; the trial synthesis
   record gives the causes.
 - The locked limits give a planned size of 160,000 cells, where the requirements plan about
