@@ -40,7 +40,7 @@ uncertainty.
 | Outline | 3:2 at 56% starting utilization | die 247.05 x 164.70 um, core 240.57 x 160.38 um, 55.6% at start, 60.9% routed | met, not frozen |
 | Pin sides, macro placement, layers | the plan's floorplan, M1 to M7 | floorplan check passes; signals on M2 to M7 | met |
 | Router violations | none | 0 markers; sign-off's routing check passes | met |
-| Planned size | about 80,000 cells | 104,861 synthesized at C = 2, 128,693 routed | over, see runs |
+| Planned size | about 80,000 cells | 106,590 synthesized at C = 2 (commit 964682f), 128,693 routed | over, see runs |
 | Bench on the RTL | every run passes | 10 of 10 runs | met |
 | Coverage | 90% of lines and branches | passes | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met; 2 of 8 survivors caught since, 2 open |
