@@ -15,6 +15,7 @@ SDC_FUNC := flow/constraints/openbill_icd_func.sdc
 SDC_SHIFT := flow/constraints/openbill_icd_shift.sdc
 
 include tools/tools.mk
+include tests/scan/scan.mk
 
 export TOP BLOCKS_PER_CYCLE PLATFORM_DIR SYNTH_THREADS
 export RTL_FILE_LIST := $(abspath $(RTL_FILE_LIST))
@@ -218,4 +219,39 @@ check_slvt_bad:
 	  echo "check_slvt passed a layout over the limit"; exit 1; \
 	else \
 	  echo "check_slvt failed on the bad case, as it must"; \
+	fi
+
+# Equivalence of the routed netlist with the RTL
+# Scan is held off (scan_en and test_mode low) and the scan outputs are left out on both
+# sides. The checker takes its inputs from a real folder one level below its own, so the
+# routed stage's netlist is copied there. The commands live in tools/equivalence.sh, kept
+# out of the flow's sums.
+EQUIV := build/equiv
+ROUTED_NETLIST := $(EQUIV)/in/13_detail_route.v
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 900
+export EQUIV_THREADS EQUIV_WALL_S
+
+.PHONY: check_equivalence check_equivalence_bad
+
+$(ROUTED_NETLIST): $(BUILD)/13_detail_route.odb
+	@mkdir -p $(dir $@) $(EQUIV)/logs
+	cp $(BUILD)/13_detail_route.v $@
+
+$(EQUIV)/in/reference.v: $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_stages.tcl tools/equivalence.sh
+	$(call timed,bash tools/equivalence.sh prepare > $(EQUIV)/logs/prepare.log 2>&1,$(EQUIV)/logs/prepare.log) \
+	  || { tail -n 30 $(EQUIV)/logs/prepare.log; exit 1; }
+
+check_equivalence: $(ROUTED_NETLIST) $(EQUIV)/in/reference.v
+	$(call timed,bash tools/equivalence.sh check $(ROUTED_NETLIST) routed,$(EQUIV)/logs/equivalence_routed.log)
+
+# The check must fail on the routed netlist with one AND2 before a data bit turned into an OR2,
+# and fail by a difference, not by a crash or a time-out
+check_equivalence_bad: $(ROUTED_NETLIST) $(EQUIV)/in/reference.v tests/cases/equivalence_and_to_or.py
+	python3 tests/cases/equivalence_and_to_or.py $(ROUTED_NETLIST) $(EQUIV)/in/and_to_or.v
+	@status=0; bash tools/equivalence.sh check $(EQUIV)/in/and_to_or.v and_to_or || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check_equivalence failed on the bad case, as it must"; \
+	else \
+	  echo "check_equivalence gave exit $$status on a netlist with an OR2 for an AND2, not a difference"; exit 1; \
 	fi

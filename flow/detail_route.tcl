@@ -29,6 +29,7 @@ puts "Detailed route: $markers router markers, $antenna_nets antenna violations"
 # Written before extraction, which drops the router's patches
 write_db $::env(BUILD_DIR)/13_detail_route.odb
 write_def $::env(BUILD_DIR)/13_detail_route.def
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $::env(BUILD_DIR)/13_detail_route.v
 
 # Timing on the extracted wires
 # Port budgets still count from the clock arrivals of the global routes; the final timing

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off's function checks, the flow at full size through detailed routing,
-# its routed results, the floorplan check and the early sign-off on the placed layout.
+# equivalence of the routed netlist with the RTL, the scan shift through every chain, the routed
+# results, the floorplan check and the early sign-off on the placed layout.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -47,6 +48,10 @@ signoff_early() {
 
 step function signoff_only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step flow make flow LAYOUT_THREADS=8
+step equivalence make check_equivalence EQUIV_THREADS=8
+step equivalence-bad make check_equivalence_bad EQUIV_THREADS=8
+step scan make check_scan
+step scan-bad make check_scan_bad
 step flow-results make check_flow_results
 step flow-results-bad make check_flow_results_bad
 step slvt python3 scripts/check_slvt.py build/flow/13_detail_route.def

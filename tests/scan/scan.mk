@@ -1,0 +1,21 @@
+# Scan shift of the routed netlist: every chain flushed with a pattern longer than itself.
+# It reads the netlist and chain report that the flow leaves and never reruns a stage.
+SCAN_NETLIST ?= $(BUILD)/13_detail_route.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_SIM := build/scan_sim
+
+.PHONY: check_scan check_scan_bad
+check_scan:
+	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM)/routed
+
+# The check must fail on a netlist whose chain 3 skips one flop, and on that chain alone
+check_scan_bad:
+	@mkdir -p $(SCAN_SIM)/broken
+	python3 tests/cases/scan_broken_link.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM)/broken/netlist.v
+	@if tests/scan/run.sh $(SCAN_SIM)/broken/netlist.v $(SCAN_CHAINS) $(SCAN_SIM)/broken > $(SCAN_SIM)/broken/run.out 2>&1; then \
+	  cat $(SCAN_SIM)/broken/run.out; echo "check_scan passed a netlist with a broken chain link"; exit 1; \
+	elif grep -q '^SCAN FAIL: 1 of 16 chains' $(SCAN_SIM)/broken/run.out && grep -q '^chain  3 .*FAIL' $(SCAN_SIM)/broken/run.out; then \
+	  grep -E '^(chain|SCAN|seed)' $(SCAN_SIM)/broken/run.out; echo "check_scan failed on the bad case, as it must"; \
+	else \
+	  cat $(SCAN_SIM)/broken/run.out; echo "check_scan failed on the bad case for another reason"; exit 1; \
+	fi

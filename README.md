@@ -44,6 +44,8 @@ uncertainty.
 | Bench on the RTL | every run passes | 10 of 10 runs | met |
 | Coverage | 90% of lines and branches | passes | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met; 2 of 8 survivors caught since, 2 open |
+| Routed netlist against the RTL | proved equal | proved, scan held off (`make check_equivalence`) | met |
+| Scan shift, 16 chains | every chain flushes | all 16 chains, 25,174 flops (`make check_scan`) | met |
 | Full sign-off | SIGNOFF PASS | not run | open |
 
 ## What is open
@@ -64,11 +66,13 @@ uncertainty.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks, the flow through detailed routing, its routed results, the SLVT share, the floorplan check and the early sign-off on the placed layout |
+| `make ci` | the test command: sign-off's function checks, the flow through detailed routing, equivalence of the routed netlist, the scan shift, the routed results, the SLVT share, the floorplan check and the early sign-off on the placed layout |
 | `make flow` | synthesis, floorplan, macros, pins, grid, scan, placement, clock trees, repair and routing |
 | `make final` | fill, GDS and the hand-off views (netlist, LEF, SPEF, Liberty per corner, SDC per mode) |
 | `make check_clocks` | insertion delay and skew at every corner and mode |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
+| `make check_equivalence` | proves the routed netlist equal to the RTL, scan held off |
+| `make check_scan` | shifts a pattern through every scan chain of the routed netlist |
 | `tools/run_bench.sh` | the top-level bench in either simulator, and the four-state runs |
 | `tests/unit/run.sh` | unit benches of the pass-two datapath |
 | `python3 model/make_code_table.py` | regenerates the code's shift table |
