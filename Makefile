@@ -255,3 +255,8 @@ check_equivalence_bad: $(ROUTED_NETLIST) $(EQUIV)/in/reference.v tests/cases/equ
 	else \
 	  echo "check_equivalence gave exit $$status on a netlist with an OR2 for an AND2, not a difference"; exit 1; \
 	fi
+
+# The README's layout picture, from the routed layout's picture
+.PHONY: layout_picture
+layout_picture: $(BUILD)/final.png
+	convert $< -resize 560x -colors 64 -strip doc/layout.png

@@ -79,7 +79,7 @@ uncertainty.
 
 Results go to `build/`, which may be a link to a cache folder. Each stage reruns only when the
 content of its inputs changes. `doc/layout.png` is `build/flow/final.png` from `make final`,
-scaled to 560 pixels wide.
+scaled to 560 pixels wide by `make layout_picture`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed
 in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
