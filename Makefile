@@ -82,7 +82,7 @@ $(eval $(call layout_stage,8_detail_place,flow/detail_place.tcl,$(BUILD)/7_scan_
 # Clock tree, repair and routing
 # These stages time both corners, from the constraints read again once the tree stands.
 LATE_COMMON := flow/corners.tcl flow/summary.tcl
-$(eval $(call layout_stage,9_cts,flow/cts.tcl,$(BUILD)/8_detail_place.odb $(SDC_FUNC) $(LATE_COMMON) tools/layout_hooks.tcl))
+$(eval $(call layout_stage,9_cts,flow/cts.tcl,$(BUILD)/8_detail_place.odb $(SDC_FUNC) $(LATE_COMMON)))
 $(eval $(call layout_stage,10_repair,flow/repair.tcl,$(BUILD)/9_cts.odb $(SDC_FUNC) $(LATE_COMMON)))
 $(eval $(call layout_stage,11_shift_hold,flow/shift_hold.tcl,$(BUILD)/10_repair.odb $(SDC_SHIFT) $(LATE_COMMON)))
 $(eval $(call layout_stage,12_global_route,flow/global_route.tcl,$(BUILD)/11_shift_hold.odb $(SDC_FUNC) $(LATE_COMMON)))
@@ -200,26 +200,21 @@ ci:
 check_flow_results:
 	python3 scripts/check_flow_results.py
 
+# $(call expect_failure,COMMAND,CHECK): passes only when COMMAND fails on its bad case
+expect_failure = if $(1); then echo "$(2) passed a bad case"; exit 1; else echo "$(2) failed on the bad case, as it must"; fi
+
 # The check must fail on a routed summary with three router markers
 check_flow_results_bad:
-	@if python3 scripts/check_flow_results.py tests/cases/routed_with_markers.rpt; then \
-	  echo "check_flow_results passed a layout with router markers"; exit 1; \
-	else \
-	  echo "check_flow_results failed on the bad case, as it must"; \
-	fi
+	@$(call expect_failure,python3 scripts/check_flow_results.py tests/cases/routed_with_markers.rpt,check_flow_results)
 
 # SLVT share of the routed cells
 .PHONY: check_slvt check_slvt_bad
-check_slvt: $(BUILD)/final.def
-	python3 scripts/check_slvt.py $<
+check_slvt: $(BUILD)/13_detail_route.odb
+	python3 scripts/check_slvt.py $(BUILD)/13_detail_route.def
 
 # The check must fail on a layout with two SLVT cells of three
 check_slvt_bad:
-	@if python3 scripts/check_slvt.py tests/cases/slvt_heavy.def; then \
-	  echo "check_slvt passed a layout over the limit"; exit 1; \
-	else \
-	  echo "check_slvt failed on the bad case, as it must"; \
-	fi
+	@$(call expect_failure,python3 scripts/check_slvt.py tests/cases/slvt_heavy.def,check_slvt)
 
 # Equivalence of the routed netlist with the RTL
 # Scan is held off (scan_en and test_mode low) and the scan outputs are left out on both

@@ -54,7 +54,7 @@ step scan make check_scan
 step scan-bad make check_scan_bad
 step flow-results make check_flow_results
 step flow-results-bad make check_flow_results_bad
-step slvt python3 scripts/check_slvt.py build/flow/13_detail_route.def
+step slvt make check_slvt
 step slvt-bad make check_slvt_bad
 step floorplan-check make check_floorplan
 step floorplan-check-bad make check_floorplan_bad
