@@ -1152,25 +1152,30 @@ module openbill_icd_tb;
   endfunction
 
   // Tests
-  task automatic test_workload();
-    real interval;
-    int count;
+  // Back-to-back codewords of one profile, with the window of the run for power
+  task automatic sustained_load(input string name, input int profile, input int count, input int quiet_cycles);
     longint from_cycle;
     configure();
     plan_idle(16);
     wait_plan();
     from_cycle = cycle;
-    count = 152;
     for (int i = 0; i < count; i++) begin
-      plan_codeword(PROFILE_PASS_TWO);
+      plan_codeword(profile);
       while (plan.size() > PAIRS) begin
         @(negedge clk);
       end
     end
     drain(0);
-    $display("FIGURE workload_from_ns %0d", longint'(real'(from_cycle) * period_ns));
-    $display("FIGURE workload_to_ns %0d", longint'(real'(cycle) * period_ns));
-    drain(700);
+    $display("FIGURE %s_from_ns %0d", name, longint'(real'(from_cycle) * period_ns));
+    $display("FIGURE %s_to_ns %0d", name, longint'(real'(cycle) * period_ns));
+    drain(quiet_cycles);
+  endtask
+
+  task automatic test_workload();
+    real interval;
+    int count;
+    count = 152;
+    sustained_load("workload", PROFILE_PASS_TWO, count, 700);
     if (results.size() != count) begin
       fail($sformatf("%0d codewords sent, %0d expected", results.size(), count));
     end
@@ -1216,23 +1221,7 @@ module openbill_icd_tb;
   endtask
 
   task automatic test_partial();
-    int count;
-    longint from_cycle;
-    configure();
-    plan_idle(16);
-    wait_plan();
-    from_cycle = cycle;
-    count = 72;
-    for (int i = 0; i < count; i++) begin
-      plan_codeword(PROFILE_GOOD);
-      while (plan.size() > PAIRS) begin
-        @(negedge clk);
-      end
-    end
-    drain(0);
-    $display("FIGURE partial_from_ns %0d", longint'(real'(from_cycle) * period_ns));
-    $display("FIGURE partial_to_ns %0d", longint'(real'(cycle) * period_ns));
-    drain(600);
+    sustained_load("partial", PROFILE_GOOD, 72, 600);
     require_all(8'h03, 8'h01, "partial-load codeword did not converge in pass one");
   endtask
 
