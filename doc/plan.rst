@@ -373,8 +373,14 @@ Floorplan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is 3:2 and starts at 56% utilization, counted as cell and macro area over the core.
-With about 14,000 um2 of cells after scan and 3,135 um2 of macros, that is a core of about
-215 x 143 um. It is fixed at RTL freeze from the trial netlist. The macro pins are M4 squares
+It was fixed at RTL freeze from the frozen netlist at ``BLOCKS_PER_CYCLE = 2``: 16,501.3 um2 of
+cells, 1,835.2 um2 more once the flops become scan flops, and 3,134.5 um2 of macros, so
+21,471 um2 that need 38,341 um2 of core at 56%. A 3:2 core of that area is 159.9 um high, which
+rounds up to 594 rows of 0.27 um (an even count), 160.38 um. Its width is 4,455 sites of
+0.054 um, 240.57 um. The die adds eight rows (2.16 um) above and below for the pins and is
+exactly 3:2, 247.05 x 164.70 um (40,689 um2), which leaves 60 sites (3.24 um) at each side. The
+core starts at 55.6%. The floorplan script takes these numbers as they are, so that a later
+netlist changes the utilization and not the outline. The macro pins are M4 squares
 on one edge of each macro, with the supply bars close behind them, so the router can reach them
 only along their own M4 tracks. Every macro therefore stands upright, its pins on its east or
 west edge, and the macros stand in pairs that face each other across a channel of rows, so that

@@ -5,9 +5,9 @@ link_design $::env(TOP)
 read_sdc $::env(SDC_FUNC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Area to place
+# Utilization of this netlist
 # Flip-flops count at the size of their scan twin (SDFH), which the scan swap puts in after
-# this stage, so that the utilization below holds for the scan netlist.
+# this stage, so that the figure holds for the scan netlist.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -28,26 +28,17 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# The core holds cells with their scan growth and the macros at 56%, in a 3:2 outline.
-# Rows are 0.27 um and sites 0.054 um. The die keeps 2.16 um (eight rows) above and below
-# the core for the pins, and is exactly 3:2, which leaves about 3.24 um at the sides.
-# The first complete trial netlist at BLOCKS_PER_CYCLE = 2 (90,540 cells) had 14,263.1 um2
-# of cells, and its 22,607 flops grew by 1,648.1 um2 as scan flops. With 3,134.5 um2 of macros
-# that needed 34,010 um2 of core: 558 rows gave a core of 225.990 x 150.660 um (55.9%) in a
-# die of 232.470 x 154.980 um. The figures of each run go to reports/floorplan.rpt.
-set utilization 0.56
-set row_height 0.27
-set site_width 0.054
-set core_target [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_target / 1.5) / $row_height))}]
-set rows [expr {$rows + $rows % 2}]
-set core_height [expr {$rows * $row_height}]
+# The outline was fixed at RTL freeze (the specification's floorplan section derives it from
+# the frozen netlist), so a later netlist changes the utilization, not the outline. Rows are
+# 0.27 um and sites 0.054 um: 594 rows of 4,455 sites, with eight rows above and below the
+# core for the pins and 60 sites at each side.
+set die_width 247.05
+set die_height 164.70
+set margin_x 3.24
 set margin_y 2.16
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round(1.5 * $die_height * 1000) / 1000.0}]
-set sites [expr {int(round(1.5 * $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set margin_x [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+set core_width 240.57
+set core_height 160.38
+set rows [expr {int(round($core_height / 0.27))}]
 
 set summary [list \
   [format "Floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area] \

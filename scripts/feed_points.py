@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points of the block's supply grid, for the static IR analyses.
+"""Feed points of the block's supply grid, for sign-off's static IR analysis.
 
 The block's supply pins are its M7 straps, which run north to south. The chip's M8
 straps are assumed to cross the block every 20 um for each rail (the integration notes,
@@ -7,8 +7,7 @@ section Power): VDD straps at y = 10, 30, 50 ... um and VSS straps at y = 20, 40
 Every crossing of an M8 strap with an M7 strap of the same rail is a feed point.
 
 Reads the routed DEF and writes the feed points as a TOML fragment of sign-off's
-[power] table (--toml) and, if asked, as a plain list for the project's own IR script
-(--points: NET LAYER X_UM Y_UM a line).
+[power] table.
 """
 import argparse
 import re
@@ -81,7 +80,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--toml", help="TOML fragment of the [power] table to write")
-    parser.add_argument("--points", help="plain list to write")
     args = parser.parse_args()
     points = feed_points(args.def_file)
     if args.toml:
@@ -93,11 +91,6 @@ def main():
             for net, pts in points.items():
                 body = ", ".join(f'["M7", {x:.3f}, {y:.3f}]' for x, y in pts)
                 out.write(f"sources.{net} = [{body}]\n")
-    if args.points:
-        with open(args.points, "w") as out:
-            for net, pts in points.items():
-                for x, y in pts:
-                    out.write(f"{net} M7 {x:.3f} {y:.3f}\n")
     for net, pts in points.items():
         print(f"feed_points: {net} {len(pts)} points")
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0
@@ -59,6 +59,7 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
+corner = "SS"
 macro_mw = { fakeregfile_32x46 = 2.0, fakeregfile_64x64 = 2.0, fakeregfile_128x64 = 2.0, fakeram7_256x32 = 2.0 }
 
 [[goal]]
@@ -68,3 +69,14 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 580
+
+[[goal]]
+figure = "die_area_um2"
+min = 40689.0
+max = 40689.3
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4995
+max = 1.5005

@@ -1,4 +1,4 @@
-# Power and static IR drop of the finished layout, under the bench's own loads.
+# Power of the finished layout, under the bench's own loads.
 # The bench runs on the final netlist: once for its window of the load, once more to record
 # the DUT's activity over that window (tests/power/run.sh).
 POWER_NETLIST ?= $(BUILD)/final.v
@@ -8,9 +8,8 @@ POWER_SEED_workload := 1
 POWER_SEED_partial := 3
 POWER_SEED_idle := 4
 POWER_TB_FILES := rtl/icd_code_pkg.sv $(shell sed -e 's|//.*||' tb/files.f)
-IR_POINTS := $(BUILD)/ir/feed_points.txt
 
-.PHONY: power check_power check_power_bad ir_drop check_ir_drop check_ir_drop_bad
+.PHONY: power check_power check_power_bad
 
 power: $(foreach run,$(POWER_RUNS),$(REPORTS)/power_$(run)_slow.rpt $(REPORTS)/power_$(run)_typical.rpt)
 
@@ -59,30 +58,3 @@ check_power_bad: power
 	cp $(REPORTS)/power_*.rpt $(BUILD)/cases/power/
 	sed -i '/^Total /d' $(BUILD)/cases/power/power_partial_slow.rpt
 	@$(call expect_failure,python3 scripts/check_power.py $(BUILD)/cases/power,check_power)
-
-# Feed points at the crossings of the block's M7 straps with the chip's M8 straps
-$(IR_POINTS): $(BUILD)/final.def scripts/feed_points.py
-	@mkdir -p $(dir $@)
-	python3 scripts/feed_points.py $< --points $@
-
-# Static IR drop of both rails, the full workload's activity, each macro at its own power
-# plus 2 mW
-# $(call ir_analysis,FEED_POINTS,REPORT,OUT_DIR,LOG)
-ir_analysis = export IR_FEED_POINTS=$(abspath $(1)) IR_ACTIVITY=$(abspath $(POWER_SIM)/workload/activity.saif) \
-  IR_REPORT=$(abspath $(2)) IR_DIR=$(abspath $(3)); $(call layout,flow/ir_drop.tcl,$(4))
-
-ir_drop: $(REPORTS)/ir_drop.rpt
-
-$(REPORTS)/ir_drop.rpt: $(IR_POINTS) $(POWER_SIM)/workload/activity.saif $(BUILD)/final.odb $(BUILD)/final.spef \
-  flow/ir_drop.tcl flow/corners.tcl $(SDC_FUNC)
-	$(call ir_analysis,$(IR_POINTS),$@,$(BUILD)/ir,$(LOGS)/ir_drop.log)
-
-check_ir_drop: $(REPORTS)/ir_drop.rpt
-	python3 scripts/check_ir_drop.py $< --voltages $(BUILD)/ir --summary $(REPORTS)/ir_drop_summary.rpt
-
-# The check must fail on the grid fed at one point a rail
-check_ir_drop_bad: $(IR_POINTS) $(POWER_SIM)/workload/activity.saif $(BUILD)/final.odb $(BUILD)/final.spef
-	@mkdir -p $(BUILD)/cases/ir
-	for net in VDD VSS; do grep -m 1 "^$$net " $(IR_POINTS); done > $(BUILD)/cases/ir/feed_points.txt
-	$(call ir_analysis,$(BUILD)/cases/ir/feed_points.txt,$(BUILD)/cases/ir/ir_drop.rpt,$(BUILD)/cases/ir,$(LOGS)/check_ir_drop_bad.log)
-	@$(call expect_failure,python3 scripts/check_ir_drop.py $(BUILD)/cases/ir/ir_drop.rpt,check_ir_drop)
