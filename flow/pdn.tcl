@@ -19,10 +19,11 @@ set_voltage_domain -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 rails on every row pair, M5 and M6 straps every 5.4 um, and M7 straps every
-# 5.4 um running north to south, centred on the core, which are the block's supply pins.
+# 2.7 um running north to south, centred on the core, which are the block's supply pins.
 # The chip's M8 straps cross these every 20 um. The M5 to M7 straps pass over the macros,
-# which block M1 to M4 only. At 10.8 um the M7 straps left a static drop of about 8% at the
-# macros, so each rail has twice the straps and twice the feed points.
+# which block M1 to M4 only. Between two feed rows the current runs along the M7 straps,
+# and M7 is held to 0.64 um of width, so the pitch sets the drop: at 5.4 um the check-node
+# memories on the north edge, fed from one side, still dropped 2.3% at the slow corner.
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -31,8 +32,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set core [[ord::get_db_block] getCoreArea]
 set core_width [ord::dbu_to_microns [expr {[$core xMax] - [$core xMin]}]]
 set pair_width [expr {2 * 0.544 + 0.48}]
-set strap_offset [expr {round(500 * fmod($core_width - $pair_width, 5.4)) / 1000.0}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset $strap_offset -extend_to_boundary
+set strap_offset [expr {round(500 * fmod($core_width - $pair_width, 2.7)) / 1000.0}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
