@@ -9,7 +9,7 @@ POWER_SEED_partial := 3
 POWER_SEED_idle := 4
 POWER_TB_FILES := rtl/icd_code_pkg.sv $(shell sed -e 's|//.*||' tb/files.f)
 
-.PHONY: power check_power check_power_bad
+.PHONY: power power_breakdown check_power check_power_bad
 
 power: $(foreach run,$(POWER_RUNS),$(REPORTS)/power_$(run)_slow.rpt $(REPORTS)/power_$(run)_typical.rpt)
 
@@ -41,6 +41,13 @@ $(REPORTS)/power_$(1)_typical.rpt: $(REPORTS)/power_$(1)_slow.rpt
 endef
 
 $(foreach run,$(POWER_RUNS),$(eval $(call power_run,$(run))))
+
+# Power of the full and idle runs by clock gate, tree level, cell class and threshold
+power_breakdown: $(REPORTS)/power_breakdown.rpt
+
+$(REPORTS)/power_breakdown.rpt: $(POWER_SIM)/workload/activity.saif $(POWER_SIM)/idle/activity.saif $(BUILD)/final.odb \
+  $(BUILD)/final.spef flow/power_breakdown.tcl flow/corners.tcl $(SDC_FUNC)
+	export POWER_SIM_DIR=$(abspath $(POWER_SIM)); $(call layout,flow/power_breakdown.tcl,$(LOGS)/power_breakdown.log)
 
 # The specification's ratios of standard-cell power, judged at the slow corner
 check_power: power
