@@ -41,6 +41,8 @@ Records:
 - ``signoff_whole_5.rst``: the fifth whole sign-off run, on the layout of record
 - ``signoff.csv``: the figures of that run, written by ``signoff run --record``
 - ``reports/``: the power and IR-drop summaries of the project's own checks
+- ``idle_power_breakdown.rst``: the idle and full runs' power by clock gate, tree level, cell
+  class and threshold, and the levers on the idle ratio
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the
