@@ -16,7 +16,7 @@ trial synthesis, C = 4      964682f  synthesis        -         -         -     
 trial synthesis, C = 2      964682f  synthesis        -         -         -          -         -      19,430.9
 trial placement, C = 2      none     placement        +15.2     0         -          -         -      15,410
 macros turned               964682f  detailed route   -         -         -          -         7,171  -
-final, C = 2                9d5dc84  GDS              +12.2     0         +7.6       1 edge    0      20,229.5
+final, C = 2                9d5dc84  GDS              +12.2     0         +7.6       0         0      20,229.5
 sign-off, timing, layout    9d5dc84  GDS              +19.2     0         +3.5       -         0      20,230
 sign-off, whole, first      dd891aa  GDS              +19.2     0         +3.5       -         0      20,230
 final, grid at 5.4 um       32ebd23  GDS              +12.7     0         +5.7       0         0      20,310.9
@@ -28,6 +28,9 @@ sign-off, whole, fourth     5a39836  stopped          -         -         -     
 final, M7 back to 0.544 um  1379bbd  GDS              +10.0     0         +5.7       0         0      20,310.9
 sign-off, whole, fifth      1379bbd  GDS              +10.6     0         +6.2       -         0      20,310.9
 ==========================  =======  ===============  ========  ========  =========  ========  =====  ==========
+
+The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
+global-route log, which shows 1 edge only after the second of its three extra iterations.
 
 Records:
 
