@@ -1,68 +1,227 @@
 openbill-icd integration notes
 ==============================
 
-openbill-icd is delivered as one flat hard macro with its GDS, LEF, Liberty views for the slow,
-typical and fast corners, the final netlist, SPEF and the SDC of each mode. This page lists what
-the chip needs to know to place and connect it.
+openbill-icd is the second detection pass of the long-reach receiver in the single-pair Ethernet
+PHY. It is one flat ASAP7 hard macro of 247.05 x 164.70 um with 17 SRAM macros inside, and it runs
+its datapath on ``clk`` at 1.35 GHz and its AXI4-Lite control port on ``axi_clk`` at 675 MHz.
+``make final`` builds the hand-off views: the GDS, the LEF, Liberty views at the slow, typical and
+fast corners, the routed netlist, the SPEF, and one SDC for each mode (``func`` and ``shift``).
+What the block does at its ports and registers is specified in *openbill-icd interface*. This page
+gives what the chip needs around it.
 
-Pins and edges
---------------
+The figures here come from the layout of record, that of ``make final`` on commit 1379bbd (bit for
+bit the layout of b5fe132 and d71703f), unless a table names another run.
 
-==================================  ==========  =================================================
-Group                               Edge        Note
-==================================  ==========  =================================================
-``clk``, ``rst_n``, ``axi_clk``,    north       centre of the edge
-``axi_rst_n``
-``s_axi_*``                         north       west of the clocks
-``fe_*``, ``tx_*``                  west        middle of the edge, abutting the DSP front end
-``pcs_*``                           east
-``scan_*``, ``test_mode``           south
-==================================  ==========  =================================================
+Pins and layers
+---------------
 
-Signal pins and wires use M1 to M7. The chip's grid is on M8 and M9 and may cross the block
-freely.
+The block's own wires stay on M2 to M7, and the LEF blocks M1 to M7 over the whole outline. M8 and
+M9 are free for the chip, which can route and strap over the block. Signal pins sit on the die
+edge, on M4 along the west and east edges and on M5 along the north and south edges. The positions
+below are read from the LEF of the layout of record, with the origin at the lower-left corner of
+the die.
+
+=================================================  =====  =====  ===================
+Pins                                               Edge   Layer  Position (um)
+=================================================  =====  =====  ===================
+``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``     north  M5     x = 118.7 to 119.0
+``s_axi_*``                                        north  M5     x = 37.1 to 113.6
+``fe_valid``, ``fe_cw_start``, ``fe_ffe``          west   M4     y = 66.0 to 67.6
+``tx_valid``, ``tx_symbol``                        west   M4     y = 67.7 to 68.1
+``fe_eq``                                          west   M4     y = 97.4 to 98.8
+``pcs_*``                                          east   M4     y = 41.2 to 54.5
+``scan_en``, ``test_mode``                         south  M5     x = 126.5 to 127.6
+``scan_in``, ``scan_out``                          south  M5     x = 10.8 to 237.3
+=================================================  =====  =====  ===================
+
+The block must be placed unrotated, with its west edge against the DSP front end. The supply grid
+below needs that orientation too.
 
 Clocks
 ------
 
-``axi_clk`` is ``clk`` divided by two in the chip's clock generator, with rising edges aligned
-at the block's pins. The block times the two clocks together as synchronous and has no
-synchronizer between them, so the chip must deliver them with the skew that a shared source
-gives. Insertion delay inside the block is at most 380 ps on both clocks and skew at most 60 ps.
+``axi_clk`` is ``clk`` divided by two in the chip's clock generator, from the same source, with a
+50% duty cycle and its rising edges aligned with every other rising edge of ``clk`` at the block's
+pins. The block times the two as synchronous at 2:1 (740.7 ps and 1481.4 ps) and has no
+synchronizer between them. Control and status cross in both directions on the aligned edges. The
+chip must deliver the two clocks to the block's pins with no offset between them. Whatever offset
+remains comes out of the clock uncertainty of 22 ps for setup and 8 ps for hold, which also has to
+cover jitter. Only rising edges clock the block.
 
-Port budgets
-------------
+Inside the block the insertion delay is at most 380 ps and the skew at most 60 ps on both clocks,
+at every corner and in both modes. At SS the layout of record has 315.1 ps of insertion and 41.7
+ps of skew on ``clk``, and 204.2 ps and 6.0 ps on ``axi_clk`` (``make check_clocks``), where
+insertion is the latency of the last register to see the edge. In the ``shift`` mode both clocks
+run at 10 ns and are again timed as one source with aligned edges.
 
-The budgets are the specification's and count from the mean clock arrival at the block's port
-registers. An input budget is the time the neighbour may use after the clock edge; the rest of
-the period belongs to the block.
+Resets
+------
 
-===========  =========  ======  ================================================
-Ports        Clock      Budget  Direction
-===========  =========  ======  ================================================
-``fe_*``     clk        300 ps  input, from the abutting front end
-``tx_*``     clk        370 ps  input
-``pcs_*``    clk        330 ps  output, to the PCS
-``s_axi_*``  axi_clk    740 ps  input and output
-===========  =========  ======  ================================================
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain. Both are
+asynchronous and active low, and they can be asserted and released in any order. Each passes a
+two-flop synchronizer on its own clock, which both asserts and releases it on that clock, and the
+clock must therefore run while its reset is low. A reset given while its clock is stopped takes
+effect only once the clock runs. The chip's reset generator must hold ``rst_n`` low for at least 8
+``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles, with the clocks running
+(*openbill-icd interface*, section Resets, which also gives what each reset does alone). The AXI
+master must be reset with ``axi_rst_n``, because the block drops a transfer in flight.
 
-The drivers assumed at the inputs are BUFx2 cells, and the loads 2 fF on ``fe_`` and ``tx_`` and
-5 fF on ``pcs_`` and ``s_axi_``.
+Timing sees each reset pin only up to the first stage of its synchronizer, which it must reach
+within one period of its own clock, and checks no hold there. In the ``shift`` mode the
+synchronizers are bypassed and both pins are timed as ordinary inputs.
+
+Port budgets and loads
+----------------------
+
+The budgets are the specification's. An input budget is the time that the sender may take after
+the clock edge, and the block closes its own paths in the rest of the period. An output budget is
+the time that the receiver needs before the next edge. The minimum of zero means that an input
+must hold its value until the clock edge, and that an output changes no earlier than that edge.
+
+==============================================  =======  ===  ======  ===  =================  ====
+Ports                                           Clock    Dir  Budget  Min  Driver             Load
+==============================================  =======  ===  ======  ===  =================  ====
+``fe_*``                                        clk      in   300 ps  0    BUFx2_ASAP7_75t_R  2 fF
+``tx_*``                                        clk      in   370 ps  0    BUFx2_ASAP7_75t_R  2 fF
+``pcs_*``                                       clk      out  330 ps  0                       5 fF
+``s_axi_*`` inputs                              axi_clk  in   740 ps  0    BUFx2_ASAP7_75t_R  5 fF
+``s_axi_*`` outputs                             axi_clk  out  740 ps  0                       5 fF
+``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``           in                BUFx2_ASAP7_75t_R
+==============================================  =======  ===  ======  ===  =================  ====
+
+The chip's driver on every input, the clocks and resets included, must be at least as strong as
+the BUFx2 that the block was closed with, and the load on a port, wire included, no larger than
+the table's. In the ``shift`` mode every data port, the scan chain pins included, gets 2 ns of the
+10 ns period outside the block in each direction, with the same drivers and 5 fF on ``scan_out``.
+
+A budget counts from the clock edge as it reaches the block's port registers, not from the edge at
+the ``clk`` pin. The SDC does this with ``at_mean_arrival``, a procedure of the sign-off command's
+SDC helper (``/opt/signoff/sdc.tcl``), which the SDC sources. Once the clock tree is built it
+returns the clock together with a reference pin, the clock pin of the register whose arrival lies
+nearest the mean arrival over all the clock's registers at every corner, and every
+``set_input_delay`` and ``set_output_delay`` counts from the edge at that pin. Before the tree is
+built it returns the clock alone, and synthesis and placement count from the ideal edge. For
+example, the front end's data must reach the ``fe_`` pins within 300 ps of the edge's mean arrival
+at the port registers. The chip must therefore balance the front end's launching registers against
+the block's port registers rather than against the ``clk`` pin. The Liberty views were written
+from the same SDC and carry each port's arcs against the ``clk`` or ``axi_clk`` pin with the
+block's insertion delay inside them. A chip flow that reads the hand-off SDC itself needs the
+helper beside it.
+
+Test pins and scan
+------------------
+
+=================  ===  =====  ==================================================================
+Pin                Dir  Width  Function
+=================  ===  =====  ==================================================================
+``scan_en``        in   1      shift enable, opens every clock gate through its test enable
+``test_mode``      in   1      bypasses the reset synchronizers and enables ``scan_out``
+``scan_in``        in   16     chain inputs
+``scan_out``       out  16     chain outputs, low while ``test_mode`` is low
+=================  ===  =====  ==================================================================
+
+In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` must be held low, and the
+functional constraints hold them at zero. ``scan_out`` then stays low, because each chain's output
+passes an AND gate with ``test_mode``.
+
+To shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns in phase. Every
+clock gate is then open, and ``rst_n`` and ``axi_rst_n`` act directly as synchronous resets. There
+are 16 chains, and a chain holds flops of one clock only.
+
+=========  =========  ==========================================
+Chains     Clock      Flops in each
+=========  =========  ==========================================
+0 to 14    clk        1,611 (1,612 in chains 7 and 14)
+15         axi_clk    1,007
+=========  =========  ==========================================
+
+The chains hold 25,174 flops. Every scan flop passes its inverted output to the next, so a chain
+inverts once for each flop, and a pattern comes out of a chain of odd length inverted. The chains
+are stitched by location after placement, and their order is given by the flow's chain report
+(``build/flow/scan_chains.txt``), not by the RTL. ``make check_scan`` shifts a pattern through
+every chain of the routed netlist. Capture with ``test_mode`` high and ``scan_en`` low has no
+constraints of its own.
 
 Power
 -----
 
-The supply pins are the block's M7 straps, 0.544 um wide, running north to south, with a VDD
-and a VSS strap every 5.4 um. We assume that the chip's M8 straps cross the block every 20 um
-for each rail, VDD at y = 10, 30, 50 ... um and VSS at y = 20, 40, 60 ... um from the block's
-lower edge, and those crossings are the feed points of the block's IR analysis (360 for each
-rail). The static drop limit of 2% per rail is the block's share. Each SRAM macro is counted
-with 2 mW added to its own power in that analysis.
+The block's supply pins are its M7 straps, one VDD and one VSS strap in each pitch.
 
-Resets and test
----------------
+========================  ============================================================
+Supply pins               Layout of record (1379bbd)
+========================  ============================================================
+Layer and direction       M7, north to south over the full height of the die
+Width                     0.544 um, with 0.48 um between a VSS strap and the VDD strap
+                          east of it
+Pitch for each rail       5.4 um
+Straps                    45 VDD and 45 VSS, the first VDD strap centred at x = 4.965 um
+                          and the first VSS strap at x = 3.941 um
+Feed points               360 for each rail
+========================  ============================================================
 
-``rst_n`` and ``axi_rst_n`` are asynchronous and active low, with the minimum lengths in the
-interface specification. In scan shift, ``scan_en`` and ``test_mode`` are high, both clocks run
-at 10 ns, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The last chain holds the
-``axi_clk`` flops.
+The chip's grid is on M8 and M9. We assume that its M8 straps cross the block from west to east
+every 20 um for each rail, VDD at y = 10, 30, ... 150 um and VSS at y = 20, 40, ... 160 um in the
+block's coordinates, and that every crossing of an M8 strap with an M7 strap of the same rail
+carries a via. Those crossings are the feed points of the block's IR analysis
+(``signoff/feed_points.toml``, written from the routed layout by ``make feed_points``). The block
+must therefore be placed with its lower edge on the centre line of one of the chip's VSS straps,
+so that the first VDD strap crosses it 10 um higher. In x it can sit anywhere, since every M7
+strap crosses every M8 strap. A placement that moves the M8 straps in y moves the feed points, and
+the drop figures below then no longer hold. The 2% limit is the block's share of the drop, and the
+chip's own grid adds to it.
+
+The table gives the power of the three bench runs on the final netlist with extracted parasitics
+(``make power``, ``runs/reports/power_summary.rpt``). The full run sends every codeword through
+pass two, the partial run has every codeword converge in pass one, and the idle run keeps the link
+up with no codewords. The SRAM macros have a typical Liberty view only. Their power is therefore
+the same at both corners and is an estimate.
+
+=======  ============================  ============================  =====================
+Load     Standard cells at SS (mW)     Standard cells at TT (mW)     Macros (mW, estimate)
+=======  ============================  ============================  =====================
+Full     37.59                         43.96                         117.47
+Partial  15.35                         16.66                         81.79
+Idle     4.58                          3.09                          49.42
+=======  ============================  ============================  =====================
+
+At SS (0.63 V, 100 C), the corner of the specification's targets, the partial run's standard-cell
+power is 40.8% of the full run's and the idle run's 12.2%, against limits of 60% and 12%.
+
+Sign-off's IR check takes the power of the full workload at the corner that the locked limits
+name, adds 2 mW to each SRAM macro, feeds each rail at its feed points and reports the worst
+static drop. The limits now name SS. Every drop figure rests on the macros' typical-only power and
+is an estimate.
+
+==============================  ==========  ================  ================
+Sign-off run on 1379bbd         Corner      VDD               VSS
+==============================  ==========  ================  ================
+Fifth whole run                 TT, 0.7 V   2.004% (14.0 mV)  below 2%
+Power and IR checks alone       SS, 0.63 V  2.35% (14.8 mV)   2.15% (13.6 mV)
+==============================  ==========  ================  ================
+
+The fifth whole run is ``signoff run signoff/openbill_icd.toml -j 8 --record``, recorded in
+``runs/signoff_whole_5.rst``. The second ran sign-off's power and ir checks alone
+(``--only power,ir``) on the same layout, after the locked limits had moved the power corner to
+SS. At SS the worst drop on both rails lies at the check-node memories on the north edge, above
+the last VDD feed row at y = 150 um, and on VDD it peaks at the macro at (127.6, 154.3) um.
+Sign-off's power at SS for the whole block on the full workload, macros included, is 186.0 mW in
+that run (an estimate).
+
+What is open
+------------
+
+* The block is not signed off. The fifth whole sign-off run on the layout of record passed 27
+  checks and left the static drop open.
+* The static drop is over 2% on both rails at SS. The next layout halves the M7 pitch to 2.7 um,
+  which nearly doubles the supply pins and the feed points, and this page gives the layout of
+  record until that layout has been signed off.
+* The idle run's standard-cell power is 12.2% of the full run's at SS, against 12%.
+* The SRAM macros have typical views only. Their timing is derated by 10%, and their power and
+  every drop figure are estimates. The GDS holds them as empty cells under their LEF names, since
+  the kit has no layout for them, and sign-off's DRC and LVS took them from their LEF pins. The
+  chip must merge the memories' own layouts.
+* Sign-off's DRC deck ran on 85 of the die's 425 windows, and 64,075 markers in 12 rules that
+  stock ASAP7 blocks also break were not judged. ASAP7 has no LVS deck, and sign-off's LVS traced
+  the metal and vias to the cells' pins without extracting devices. The kit has no antenna rules.
+* The power figures leave out glitches, because the activity comes from a simulation without cell
+  delays.
