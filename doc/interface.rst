@@ -34,12 +34,14 @@ Port                    Dir  Width  Clock      Function
 ======================  ===  =====  =========  ================================================
 
 The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
-``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
-``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]`` and
-``s_axi_rresp[1:0]``. Every input and output is registered at the boundary. ``s_axi_bresp``,
-``s_axi_rresp`` and ``s_axi_rdata`` are zero while their valid is low. ``scan_en``,
-``test_mode`` and ``scan_in`` must be low in functional operation.
+``s_axi_rresp[1:0]``. Every input of the front-end, transmit and AXI ports is registered at the
+boundary, ``s_axi_bready`` and ``s_axi_rready`` through one gate, and every output of the PCS and
+AXI ports comes straight from a register. ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are
+zero while their valid is low. ``scan_en``, ``test_mode`` and ``scan_in`` must be low in functional
+operation.
 
 Front end and framing
 ---------------------
@@ -65,12 +67,16 @@ Late marker       A valid pair without a marker follows a codeword's 256th pair,
 Disabled          A marker that arrives while ``CTRL.ENABLE`` is low starts no codeword, and its
                   256 pairs are dropped without a status. Valid pairs after those, up to the next
                   marker, are late pairs for that codeword (status bit 6). A codeword already
-                  started completes.
+                  started completes, unless the disabled marker comes before its 256th pair.
+                  It is then dropped as at an early marker, and status bit 5 goes to the next
+                  codeword that starts. A marker among a disabled marker's 256 pairs ends them
+                  and sets no status bit.
 ================  ==============================================================================
 
-The transmit port is sampled in every cycle. A pair of transmit symbols belongs to the same
-symbol time as the front-end pair in the same cycle, and symbols sent while ``tx_valid`` is low
-count as zero in the echo taps.
+A marker is judged against ``CTRL.ENABLE`` as it stands after the second ``clk`` edge that follows
+the edge at which the marker's pair is sampled at the pins. The transmit port is sampled in every
+cycle. A pair of transmit symbols belongs to the same symbol time as the front-end pair in the same
+cycle, and symbols sent while ``tx_valid`` is low count as zero in the echo taps.
 
 PCS stream
 ----------
@@ -133,31 +139,46 @@ Access rules
 
 The slave handles one write and one read at a time, on independent channels. It accepts a write
 when both ``awvalid`` and ``wvalid`` are high, by raising ``awready`` and ``wready`` together for
-one cycle, and the write takes effect at that edge. ``bvalid`` follows in the next cycle. It
-accepts a read by raising ``arready`` for one cycle, captures the data at that edge, and raises
-``rvalid`` in the next cycle. No new request is accepted on a channel until its response has been
-taken.
+one cycle, and the write takes effect at the edge that ends that cycle, which we call the handshake
+edge. ``bvalid`` follows in the next cycle. It accepts a read by raising ``arready`` for one cycle,
+captures the data at its handshake edge, and raises ``rvalid`` in the next cycle. The slave
+registers its inputs, so on a free channel ready rises at the second edge after valid rises (for a
+write, the later of ``awvalid`` and ``wvalid``). No new request is accepted on a channel until its
+response has been taken, and reads are never stalled.
 
 ==========================================  ===========================================
 Case                                        Outcome
 ==========================================  ===========================================
 Read and write of one register accepted     the read returns the value before the write
 at the same edge
-Write to ``COEFn`` or ``COMMIT`` while      the write is stalled (``awready`` and ``wready``
-``COMMIT_PENDING``                          low) until the commit has been copied
-Commit request, canceller idle              the copy takes place within 4 ``axi_clk`` cycles
+Write to ``COEFn`` or ``COMMIT`` while      the write is stalled (``awready`` and
+``COMMIT_PENDING``                          ``wready`` low), and ready rises at the first
+                                            edge after ``COMMIT_PENDING`` clears. Other
+                                            writes and all reads go on.
+Commit request, canceller idle              the copy takes place within 4 ``axi_clk``
+                                            cycles
 Commit request, canceller running           the copy takes place before the canceller's
-                                            next codeword, and that codeword uses the new bank
-Access to ``CTRL`` or a counter while       SLVERR, no effect, reads give zero
-``CORE_RESET``
+                                            next codeword, and that codeword uses the new
+                                            bank
+Access to ``CTRL`` or a counter with        SLVERR, no effect, reads give zero
+``CORE_RESET`` set at the handshake edge
+Write to ``COMMIT`` with ``CORE_RESET``     OKAY, and no commit is requested
+set at the handshake edge
+Write to ``ID``, ``STATUS`` or a counter    OKAY, no effect (SLVERR for a counter under
+                                            ``CORE_RESET``)
 ``CTRL`` write followed by a read           the read returns the written value
-Counter read while the counter changes      the value before or after the change, never a mix
+Counter read while the counter changes      the value before or after the change, never a
+                                            mix
 ==========================================  ===========================================
 
 ``COMMIT_PENDING`` clears one ``axi_clk`` edge after the copy, so for that one edge STATUS can
-show the commit pending with the new ``BANK_PARITY``. A ``CTRL`` write reaches the datapath
-within two ``clk`` cycles of the write's edge. A codeword
-takes ``CTRL.PASS2_EN`` as it is when its pass one ends.
+show the commit pending with the new ``BANK_PARITY``. A ``CTRL`` write takes effect in the
+datapath at the first ``clk`` edge after its handshake edge. A codeword takes ``CTRL.PASS2_EN`` as
+it is when its pass one ends. A counter includes a codeword from the second ``clk`` edge after the
+edge that raises the codeword's ``pcs_last``.
+
+No memory of the block can be reached from the ports. The coefficient banks are registers, and
+the sharing of the internal stores is specified in *openbill-icd design plan*, section Memories.
 
 Resets
 ------
@@ -169,17 +190,26 @@ the domain's clock at which its reset pin is sampled high.
 ==============  ===================================================================================
 Reset           Effect
 ==============  ===================================================================================
-``rst_n``       Minimum 8 ``clk`` cycles low. From the third ``clk`` edge after the pin falls,
-                every ``clk`` flop is reset, every ``clk`` clock gate is open, codewords in flight
-                are discarded without output, ``pcs_*`` outputs are zero, ``CTRL`` returns to
-                0x3, the working bank to zero and the counters to zero. A pending commit is
-                cancelled. The AXI slave keeps running and answers SLVERR for ``clk``-domain
-                registers. Front-end and transmit pairs are taken from edge ``E0 + 2`` on.
-``axi_rst_n``   Minimum 4 ``axi_clk`` cycles low. Every ``axi_clk`` flop is reset: outstanding
+``rst_n``       Minimum 8 ``clk`` cycles low. From the third ``clk`` edge after the pin falls (the
+                fourth when the fall comes too close to the first edge to be sampled there),
+                every control flop of the ``clk`` domain is reset and every root-level ``clk``
+                clock gate is open. Codewords in flight are discarded without output, the
+                ``pcs_*`` outputs are zero, ``CTRL`` returns to 0x3, and the working bank,
+                ``BANK_PARITY`` and the counters return to zero. Datapath registers that a pass
+                writes before it reads are not reset. A pending commit is cancelled. The AXI
+                slave keeps running and answers SLVERR for ``clk``-domain registers, and
+                accesses to them whose handshake edge comes after ``clk`` edge ``E0 + 1``
+                complete normally. Front-end and transmit pairs are taken from edge ``E0 + 2``
+                on.
+``axi_rst_n``   Minimum 4 ``axi_clk`` cycles low. From the third ``axi_clk`` edge after the pin
+                falls (or the fourth, as above), every ``axi_clk`` flop is reset. Outstanding
                 transfers are dropped, the AXI outputs are zero, the shadow bank is zero and a
                 pending commit not yet copied is cancelled. The datapath runs on with its
-                ``CTRL`` and working bank. A transfer is accepted from edge ``E0 + 2`` on.
-Both            Both effects. Traffic and accesses may start as each domain allows.
+                ``CTRL`` and working bank. The AXI inputs are sampled again from edge
+                ``E0 + 2``, so a request whose valid is high there completes its handshake at
+                edge ``E0 + 4`` at the earliest.
+Both            Both effects, in either order of assertion and of release. Traffic and accesses
+                may start as each domain allows.
 ==============  ===================================================================================
 
 The minimum lengths cover the synchronizer, the gate-enable registers and one edge at every
