@@ -95,18 +95,17 @@ the table's. In the ``shift`` mode every data port, the scan chain pins included
 10 ns period outside the block in each direction, with the same drivers and 5 fF on ``scan_out``.
 
 A budget counts from the clock edge as it reaches the block's port registers, not from the edge at
-the ``clk`` pin. The SDC does this with ``at_mean_arrival``, a procedure of the sign-off command's
-SDC helper (``/opt/signoff/sdc.tcl``), which the SDC sources. Once the clock tree is built it
-returns the clock together with a reference pin, the clock pin of the register whose arrival lies
-nearest the mean arrival over all the clock's registers at every corner, and every
-``set_input_delay`` and ``set_output_delay`` counts from the edge at that pin. Before the tree is
-built it returns the clock alone, and synthesis and placement count from the ideal edge. For
-example, the front end's data must reach the ``fe_`` pins within 300 ps of the edge's mean arrival
-at the port registers. The chip must therefore balance the front end's launching registers against
-the block's port registers rather than against the ``clk`` pin. The Liberty views were written
-from the same SDC and carry each port's arcs against the ``clk`` or ``axi_clk`` pin with the
-block's insertion delay inside them. A chip flow that reads the hand-off SDC itself needs the
-helper beside it.
+the ``clk`` pin. The SDC does this with ``at_mean_arrival``, a procedure in the sign-off command's
+SDC file (``/opt/signoff/sdc.tcl``) that the SDC sources. Once the clock tree is built it returns
+the clock together with a reference pin, the clock pin of the register whose arrival lies nearest
+the mean arrival over all the clock's registers at every corner, and every ``set_input_delay`` and
+``set_output_delay`` counts from the edge at that pin. Before the tree is built it returns the
+clock alone, and synthesis and placement count from the ideal edge. For example, the front end's
+data must reach the ``fe_`` pins within 300 ps of the edge's mean arrival at the port registers.
+The chip must therefore balance the front end's launching registers against the block's port
+registers rather than against the ``clk`` pin. The Liberty views were written from the same SDC
+and carry each port's arcs against the ``clk`` or ``axi_clk`` pin with the block's insertion delay
+inside them. A chip flow that reads the hand-off SDC itself needs that file beside it.
 
 Test pins and scan
 ------------------
