@@ -114,10 +114,22 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 	  --lef $(PLATFORM_LEFS) --cells $(PLATFORM_GDS) --empty 'fake(regfile|ram7)_.*' > $(LOGS)/final_gds.log 2>&1,$(LOGS)/final_gds.log) \
 	  || { tail -n 20 $(LOGS)/final_gds.log; exit 1; }
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
-	@test -s $@
+# Floorplan pictures
+# OpenROAD reads the DEF and lists the macros, pins, clock root and cells by unit, and
+# KLayout draws the list. $(call picture,DEF,PNG,LOG)
+PICTURE_SCRIPTS := flow/picture.tcl flow/picture.py
+define picture
+	$(call timed,PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(abspath $(1)) PICTURE_TABLE=$(abspath $(2:.png=_picture.txt)) \
+	  openroad -no_splash -threads 4 -exit flow/picture.tcl > $(3) 2>&1 \
+	  && $(PYTHON_EXE) flow/picture.py --table $(2:.png=_picture.txt) --png $(2) >> $(3) 2>&1,$(3)) \
+	  || { tail -n 20 $(3); exit 1; }
+endef
+
+$(BUILD)/sums/final_picture.sum: $(PICTURE_SCRIPTS) $(BUILD)/final.def FORCE
+	$(call content_sum,picture)
+
+$(BUILD)/final.png: $(BUILD)/sums/final_picture.sum
+	$(call picture,$(BUILD)/final.def,$@,$(LOGS)/final_picture.log)
 
 # Timing views, one session a corner
 $(BUILD)/final_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing_view.tcl $(SDC_FUNC)
@@ -181,13 +193,14 @@ check_floorplan_bad: $(BUILD)/8_detail_place.odb
 	  grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed on the bad case, as it must"; \
 	fi
 
-# Picture of the placed layout, drawn by OpenROAD from the DEF
+# Floorplan picture of the placed layout
 picture: $(BUILD)/placed.png
 
-$(BUILD)/placed.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
-	PICTURE_DEF=$(abspath $(BUILD)/8_detail_place.def) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	@test -s $@
+$(BUILD)/sums/placed_picture.sum: $(PICTURE_SCRIPTS) $(BUILD)/8_detail_place.odb FORCE
+	$(call content_sum,picture)
+
+$(BUILD)/placed.png: $(BUILD)/sums/placed_picture.sum
+	$(call picture,$(BUILD)/8_detail_place.def,$@,$(LOGS)/placed_picture.log)
 
 clean_flow:
 	rm -rf $(BUILD)
@@ -271,7 +284,7 @@ check_equivalence_bad: $(ROUTED_NETLIST) $(EQUIV)/in/reference.v tests/cases/equ
 	  echo "check_equivalence gave exit $$status on a netlist with an OR2 for an AND2, not a difference"; exit 1; \
 	fi
 
-# The README's layout picture, from the routed layout's picture
+# The README's layout picture, from the routed layout's floorplan picture
 .PHONY: layout_picture
 layout_picture: $(BUILD)/final.png
 	convert $< -resize 560x -colors 64 -strip doc/layout.png
