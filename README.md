@@ -7,7 +7,7 @@ codeword that does not converge in its first decoding is cleaned of post-cursor 
 echo and decoded again. It is one flat ASAP7 hard macro with 17 SRAM macros, closed at 1.35 GHz
 with an AXI4-Lite control port at 675 MHz.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the routed layout](doc/layout.png)
 
 The design is **not signed off**. The full design at `BLOCKS_PER_CYCLE = 2` is synthesized,
 placed, routed, recovered for leakage and streamed to GDS, and the RTL is frozen. Whole
