@@ -36,7 +36,9 @@ set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
 # Outline
 set ratio [expr {$die_width / $die_height}]
-result outline [expr {abs($ratio - 1.5) < 0.002}] [format "die %.3f x %.3f um, ratio %.4f" $die_width $die_height $ratio]
+set frozen [expr {abs($die_width - 247.05) < 0.001 && abs($die_height - 164.70) < 0.001}]
+result outline [expr {$frozen && abs($ratio - 1.5) < 0.002}] \
+  [format "die %.3f x %.3f um, ratio %.4f, frozen at 247.05 x 164.70 um" $die_width $die_height $ratio]
 
 # Utilization
 # Placement starts at 56% and the repairs before the clock tree add a few points.
@@ -312,7 +314,8 @@ result routing_layers [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "pins and settings on M1 to M7, supply pins on M7"}]
 
 # Flow settings
-# The floorplan starts at 56% in a 3:2 core, and the grid's pins are its M7 straps.
+# The floorplan takes the outline frozen at RTL freeze (3:2, 56% at start on the frozen
+# netlist) as numbers, and the grid's pins are its M7 straps.
 proc script_text {name} {
   set handle [open $::env(FLOW_DIR)/$name]
   set text [read $handle]
@@ -320,17 +323,16 @@ proc script_text {name} {
   return $text
 }
 set problems {}
-if {![regexp {\nset utilization 0\.56\n} [script_text floorplan.tcl]]} {
-  lappend problems "floorplan.tcl does not start at 56%"
-}
-if {![regexp {sqrt\(\$core_target / 1\.5\)} [script_text floorplan.tcl]]} {
-  lappend problems "floorplan.tcl does not shape the core at 3:2"
+foreach {name value} {die_width 247.05 die_height 164.70 core_width 240.57 core_height 160.38} {
+  if {![regexp "\nset $name $value\n" [script_text floorplan.tcl]]} {
+    lappend problems "floorplan.tcl does not set $name to the frozen $value um"
+  }
 }
 if {![regexp {define_pdn_grid -name core -pins M7\n} [script_text pdn.tcl]]} {
   lappend problems "pdn.tcl does not make the M7 straps the supply pins"
 }
 result flow_settings [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "56% start, 3:2 core, M7 supply pins"}]
+  [expr {[llength $problems] ? [join $problems "; "] : "frozen outline, M7 supply pins"}]
 
 # Scan chains
 # Followed from each scan_in through SI and QN to its scan_out gate. Every flop is a scan
