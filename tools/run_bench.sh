@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Usage: tools/run_bench.sh [verilator|poppy|xcheck] [test ...]
+# BENCH_RTL_LIST and BENCH_OUT name another RTL file list and output folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 mode=${1:-verilator}
 shift || true
 period=0.7407
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 mkdir -p "$out"
 
 runs=(
@@ -36,7 +37,7 @@ if [ $# -gt 0 ]; then
   runs=("${selected[@]}")
 fi
 
-sources=(-f rtl/files.f -f tb/files.f)
+sources=(-f "${BENCH_RTL_LIST:-rtl/files.f}" -f tb/files.f)
 status=0
 
 # The simulator's own closing lines start with "- "
