@@ -380,3 +380,21 @@ check_equivalence_bad: $(ROUTED_NETLIST) $(EQUIV)/in/reference.v tests/cases/equ
 .PHONY: layout_picture
 layout_picture: $(BUILD)/final.png
 	convert $< -resize 560x -colors 64 -strip doc/layout.png
+
+# Four-state simulation from reset: no control output may be unknown once reset has ended,
+# through a first codeword that needs pass two, and again from a random start state
+.PHONY: check_xstate check_xstate_bad
+check_xstate:
+	tools/run_bench.sh xcheck
+
+# The check must fail on the RTL with pcs_valid left out of reset, by an unknown PCS output
+check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
+	python3 tests/cases/xstate_unreset_pcs_valid.py $(RTL_FILE_LIST) build/cases/xstate
+	@if BENCH_RTL_LIST=build/cases/xstate/files.f BENCH_OUT=build/cases/xstate/bench tools/run_bench.sh xcheck; then \
+	  echo "check_xstate passed the RTL with pcs_valid out of reset"; exit 1; \
+	elif grep -q 'BENCH FAIL: PCS output unknown after reset' build/cases/xstate/bench/poppy_xcheck.log; then \
+	  echo "check_xstate failed on the bad case, as it must"; \
+	else \
+	  tail -n 20 build/cases/xstate/bench/poppy_xcheck.log; echo "check_xstate failed on the bad case for another reason"; exit 1; \
+	fi
+
