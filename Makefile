@@ -400,3 +400,29 @@ check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
 	  tail -n 20 build/cases/xstate/bench/poppy_xcheck.log; echo "check_xstate failed on the bad case for another reason"; exit 1; \
 	fi
 
+# Sign-off of the level
+# From a clean checkout: the layout to GDS and the hand-off views first, stopping at the first
+# failure, since nothing can be judged without them. Then the whole sign-off run and the
+# project's own checks, each run whatever the others gave, with the failures listed at the
+# end. Only SIGNOFF PASS passes the run. The sign-off configuration reads the layout from
+# build/flow, so BUILD keeps its default here.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS := signoff_run check_clocks check_slvt check_power check_scan check_xstate \
+  check_equivalence check_floorplan check_feed_points
+
+.PHONY: signoff signoff_run
+signoff:
+	$(MAKE) final handoff
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+signoff_run:
+	@mkdir -p build/signoff
+	signoff run signoff/openbill_icd.toml -j $(SIGNOFF_JOBS) > build/signoff/whole.log 2>&1; status=$$?; \
+	  tail -n 40 build/signoff/whole.log; \
+	  test $$status -eq 0 && tail -n 1 build/signoff/whole.log | grep -q '^SIGNOFF PASS'
