@@ -86,6 +86,8 @@ uncertainty.
 | `make ci` | the test command: sign-off's function checks, the flow through detailed routing and leakage recovery, equivalence of the routed netlist, the scan shift, the routed results, the feed points, the SLVT share, the floorplan check and the early sign-off on the placed layout, each own check with its bad case |
 | `make flow` | synthesis, floorplan, macros, pins, grid, scan, placement, clock trees, repair, routing and leakage recovery |
 | `make final` | fill, GDS and the hand-off views (netlist, LEF, SPEF, Liberty per corner, SDC per mode) |
+| `make handoff` | gathers the hand-off views in `build/handoff` with a manifest: GDS, LEF, Liberty at the slow, typical and fast corners (each from a session of its own), netlist, SPEF, stand-alone SDCs of `func` and `shift` (the sign-off helper's reference registers written in) and the power reports of the full, partial and idle runs; each SDC must time exactly as the committed one (`make check_handoff_sdc`) |
+| `make signoff` | from a clean checkout, builds the level to GDS and runs `make handoff`, stopping at a failure there; then runs the whole `signoff run` (only SIGNOFF PASS passes) and `check_clocks`, `check_slvt`, `check_power`, `check_scan`, `check_xstate` (the four-state run from reset), `check_equivalence`, `check_floorplan` and `check_feed_points`, each whatever the others gave, and fails at the end with the list of failures. There is one level, so its own timing is the flat timing |
 | `make check_clocks` | insertion delay and skew at every corner and mode |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `make check_equivalence` | proves the routed netlist equal to the RTL, scan held off |
