@@ -90,6 +90,7 @@ case "$mode" in
     set -e
     if check_log "$log"; then verdict=PASS; else verdict=FAIL; status=1; fi
     printf "%-40s %s\n" "four-state test=xcheck" "$verdict"
+    grep -m 1 '^BENCH FAIL' "$log" || true
     log="$out/poppy_random_start.log"
     set +e
     poppy sim --timescale 1ns/1ps "${sources[@]}" --top openbill_icd_tb --threads 4 --two-state=random:6 --two-state-module openbill_icd \
