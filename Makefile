@@ -392,12 +392,13 @@ check_xstate:
 # The check must fail on the RTL with pcs_valid left out of reset, by an unknown PCS output
 check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
 	python3 tests/cases/xstate_unreset_pcs_valid.py $(RTL_FILE_LIST) build/cases/xstate
-	@if BENCH_RTL_LIST=build/cases/xstate/files.f BENCH_OUT=build/cases/xstate/bench tools/run_bench.sh xcheck; then \
-	  echo "check_xstate passed the RTL with pcs_valid out of reset"; exit 1; \
-	elif grep -q 'BENCH FAIL: PCS output unknown after reset' build/cases/xstate/bench/poppy_xcheck.log; then \
+	@if BENCH_RTL_LIST=build/cases/xstate/files.f BENCH_OUT=build/cases/xstate/bench tools/run_bench.sh xcheck \
+	  > build/cases/xstate/bench.out 2>&1; then \
+	  cat build/cases/xstate/bench.out; echo "check_xstate passed the RTL with pcs_valid out of reset"; exit 1; \
+	elif grep 'BENCH FAIL: PCS output unknown after reset' build/cases/xstate/bench.out; then \
 	  echo "check_xstate failed on the bad case, as it must"; \
 	else \
-	  tail -n 20 build/cases/xstate/bench/poppy_xcheck.log; echo "check_xstate failed on the bad case for another reason"; exit 1; \
+	  cat build/cases/xstate/bench.out; echo "check_xstate failed on the bad case for another reason"; exit 1; \
 	fi
 
 # Sign-off of the level
