@@ -402,7 +402,7 @@ East             output unit, decision buffer, ``pcs_`` pins
 South            test pins
 ===============  ==============================================================================
 
-The grid has M1 and M2 rails under M5 and M6 straps every 5.4 um and M7 straps every 5.4 um,
+The grid has M1 and M2 rails under M5 and M6 straps every 5.4 um and M7 straps every 2.7 um,
 with the M7 straps running north to south as the block's supply pins. Over each memory macro,
 M5 straps of 0.408 um every 1.08 um meet the macro's thin M4 supply bars with several cuts at
 each crossing. The chip's grid is on M8 and M9, and its M8 straps are assumed to

@@ -42,6 +42,52 @@ rank grids there. The same run found D's straps over the deck's largest M7 width
 for cells between the message stores, judged by sign-off's own ``--only power,ir`` rather than
 the probe.
 
+IR drop at the slow corner
+--------------------------
+
+The limits now judge static drop at SS (0.63 V, 100 C), the corner of the specification's
+targets. On the layout of record (grid C, commit 1379bbd), ``signoff run --only power,ir``
+gave:
+
+::
+
+   FAIL  ir  0 of 2 items passed, 1197 s
+     fail drop/VDD: 2.3463 % (at most 2), 14.8 mV at u_decoder.u_store.g_macro[4].u_rf.u_macro (127.645, 154.272)
+     fail drop/VSS: 2.1517 % (at most 2), 13.6 mV at u_decoder.u_store.g_macro[3].u_rf.u_macro (119.405, 153.504)
+
+We read the run's current map (``ir/VDD.current.csv``, one line for each wire segment and via
+array) around ``g_macro[4]``, which stands from y = 145.7 um to 162.5 um while the last VDD feed
+row lies at y = 150 um. Each VDD strap on M7 over the memory carries about 3 mA north from the
+feed row to the M6 strap at y = 154.3 um, and 5.5 mA south to the one at y = 148.9 um:
+
+::
+
+   M7 118.365 150.000 -> 154.257   3.04 mA
+   M7 118.365 148.800 -> 150.000   5.51 mA
+   V6 118.285 148.857              5.93 mA (28 cuts)
+   V6 118.285 154.257              2.40 mA
+
+With the check's 0.401 ohm a square, a 0.544 um strap has 0.74 ohm/um, so the 4.3 um from the
+feed row to y = 154.3 um alone drop about 9.5 mV, two thirds of the 14.8 mV. The 28-cut via
+arrays (0.29 ohm) drop under 2 mV, and the rest lies in M6, M5 and the memory's own bars. The
+path that sets the drop is therefore M7 along a strap between its feed row and the memories.
+M7 can not be made wider (the deck's M7.W.2 stops at 0.64 um, grid D), so grid E doubles the
+straps: M7 every 2.7 um for each rail, which halves the current a strap carries and doubles the
+feed points to 712 a rail. M7's routing resource fell from 817,376 to 533,246 tracks at global
+route, with 16.4% used and no overflow.
+
+Grid E passes at SS with room to spare: 9.72 mV on VDD at a cell on the north edge
+(114.6, 161.2) and 9.04 mV on VSS at ``g_macro[6]``. Timing moved little (setup +10.0 ps and
+hold +7.1 ps in the flow, +13.6 ps and +5.5 ps in sign-off), and every other check of the
+sixth whole run passed (``signoff_whole_7.rst``).
+
+======  ===========  ==========================================================
+Grid    Commit       Sign-off at SS, VDD and VSS
+======  ===========  ==========================================================
+C       1379bbd      2.346%, 2.152% (``--only power,ir``)
+E       cb5c97c      1.542%, 1.436% (sixth and seventh whole runs)
+======  ===========  ==========================================================
+
 Idle power
 ----------
 
@@ -54,6 +100,7 @@ Layout                                 Commit    Full    Partial  Idle    Idle r
 =====================================  ========  ======  =======  ======  ===========  ============
 M7 every 10.8 um, no recovery          9d5dc84   38.04   15.90    4.80    12.6%        41.8%
 leakage recovery at a 10 ps margin     b5fe132   37.59   15.35    4.58    12.2%        40.8%
+grid E, M7 every 2.7 um                cb5c97c   37.05   15.31    4.49    12.1%        41.3%
 =====================================  ========  ======  =======  ======  ===========  ============
 
 At idle the clock trees and the flops' clock pins still draw 2.1 mW at SS, and leakage 2.3 mW,
