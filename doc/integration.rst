@@ -9,8 +9,8 @@ fast corners, the routed netlist, the SPEF, and one SDC for each mode (``func`` 
 What the block does at its ports and registers is specified in *openbill-icd interface*. This page
 gives what the chip needs around it.
 
-The figures here come from the layout of record, that of ``make final`` on commit 1379bbd (bit for
-bit the layout of b5fe132 and d71703f), unless a table names another run.
+The figures here come from the layout of record, that of ``make final`` on commit cb5c97c, unless
+a table names another run.
 
 Pins and layers
 ---------------
@@ -49,8 +49,8 @@ remains comes out of the clock uncertainty of 22 ps for setup and 8 ps for hold,
 cover jitter. Only rising edges clock the block.
 
 Inside the block the insertion delay is at most 380 ps and the skew at most 60 ps on both clocks,
-at every corner and in both modes. At SS the layout of record has 315.1 ps of insertion and 41.7
-ps of skew on ``clk``, and 204.2 ps and 6.0 ps on ``axi_clk`` (``make check_clocks``), where
+at every corner and in both modes. At SS the layout of record has 326.4 ps of insertion and 43.0
+ps of skew on ``clk``, and 204.1 ps and 3.9 ps on ``axi_clk`` (``make check_clocks``), where
 insertion is the latency of the last register to see the edge. In the ``shift`` mode both clocks
 run at 10 ns and are again timed as one source with aligned edges.
 
@@ -147,15 +147,15 @@ Power
 The block's supply pins are its M7 straps, one VDD and one VSS strap in each pitch.
 
 ========================  ============================================================
-Supply pins               Layout of record (1379bbd)
+Supply pins               Layout of record (cb5c97c)
 ========================  ============================================================
 Layer and direction       M7, north to south over the full height of the die
 Width                     0.544 um, with 0.48 um between a VSS strap and the VDD strap
                           east of it
-Pitch for each rail       5.4 um
-Straps                    45 VDD and 45 VSS, the first VDD strap centred at x = 4.965 um
+Pitch for each rail       2.7 um
+Straps                    89 VDD and 89 VSS, the first VDD strap centred at x = 4.965 um
                           and the first VSS strap at x = 3.941 um
-Feed points               360 for each rail
+Feed points               712 for each rail
 ========================  ============================================================
 
 The chip's grid is on M8 and M9. We assume that its M8 straps cross the block from west to east
@@ -178,49 +178,52 @@ the same at both corners and is an estimate.
 =======  ============================  ============================  =====================
 Load     Standard cells at SS (mW)     Standard cells at TT (mW)     Macros (mW, estimate)
 =======  ============================  ============================  =====================
-Full     37.59                         43.96                         117.47
-Partial  15.35                         16.66                         81.79
-Idle     4.58                          3.09                          49.42
+Full     37.05                         43.66                         117.47
+Partial  15.31                         16.78                         81.79
+Idle     4.49                          3.20                          49.42
 =======  ============================  ============================  =====================
 
 At SS (0.63 V, 100 C), the corner of the specification's targets, the partial run's standard-cell
-power is 40.8% of the full run's and the idle run's 12.2%, against limits of 60% and 12%.
+power is 41.3% of the full run's and the idle run's 12.1%, against limits of 60% and 12%.
 
 Sign-off's IR check takes the power of the full workload at the corner that the locked limits
 name, adds 2 mW to each SRAM macro, feeds each rail at its feed points and reports the worst
 static drop. The limits now name SS. Every drop figure rests on the macros' typical-only power and
 is an estimate.
 
-==============================  ==========  ================  ================
-Sign-off run on 1379bbd         Corner      VDD               VSS
-==============================  ==========  ================  ================
-Fifth whole run                 TT, 0.7 V   2.004% (14.0 mV)  below 2%
-Power and IR checks alone       SS, 0.63 V  2.35% (14.8 mV)   2.15% (13.6 mV)
-==============================  ==========  ================  ================
+==============================  =======  ==========  ================  ================
+Sign-off run                    Layout   Corner      VDD               VSS
+==============================  =======  ==========  ================  ================
+Fifth whole run                 1379bbd  TT, 0.7 V   2.004% (14.0 mV)  below 2%
+Power and IR checks alone       1379bbd  SS, 0.63 V  2.35% (14.8 mV)   2.15% (13.6 mV)
+Sixth and seventh whole runs    cb5c97c  SS, 0.63 V  1.54% (9.7 mV)    1.44% (9.0 mV)
+==============================  =======  ==========  ================  ================
 
-The fifth whole run is ``signoff run signoff/openbill_icd.toml -j 8 --record``, recorded in
-``runs/signoff_whole_5.rst``. The second ran sign-off's power and ir checks alone
-(``--only power,ir``) on the same layout, after the locked limits had moved the power corner to
-SS. At SS the worst drop on both rails lies at the check-node memories on the north edge, above
-the last VDD feed row at y = 150 um, and on VDD it peaks at the macro at (127.6, 154.3) um.
-Sign-off's power at SS for the whole block on the full workload, macros included, is 186.0 mW in
-that run (an estimate).
+The first two rows are on the earlier grid, with M7 straps every 5.4 um. There the drop at SS lay
+at the check-node memories on the north edge, above the last VDD feed row at y = 150 um, and
+most of it along the M7 straps between that row and the memories, so the layout of record has
+twice the straps (``runs/ir_and_idle_power.rst``). The whole runs on it are
+``signoff run signoff/openbill_icd.toml -j 8 --record`` (``runs/signoff_whole_7.rst``). Its
+worst VDD drop sits at a cell on the north edge at (114.6, 161.2) um, its worst VSS drop at a
+check-node memory at (148.4, 153.5) um. Sign-off's power at SS for the whole block on the full
+workload, macros included, is 185.5 mW in those runs (an estimate).
 
 What is open
 ------------
 
-* The block is not signed off. The fifth whole sign-off run on the layout of record passed 27
-  checks and left the static drop open.
-* The static drop is over 2% on both rails at SS. The next layout halves the M7 pitch to 2.7 um,
-  which nearly doubles the supply pins and the feed points, and this page gives the layout of
-  record until that layout has been signed off.
-* The idle run's standard-cell power is 12.2% of the full run's at SS, against 12%.
+* The block is not signed off, because the idle run's standard-cell power is 12.1% of the full
+  run's at SS, against 12%. The seventh whole sign-off run on the layout of record gives
+  SIGNOFF PASS, so that ratio is the one open item.
 * The SRAM macros have typical views only. Their timing is derated by 10%, and their power and
   every drop figure are estimates. The GDS holds them as empty cells under their LEF names, since
   the kit has no layout for them, and sign-off's DRC and LVS took them from their LEF pins. The
   chip must merge the memories' own layouts.
-* Sign-off's DRC deck ran on 85 of the die's 425 windows, and 64,075 markers in 12 rules that
+* Sign-off's DRC deck ran on 85 of the die's 425 windows, and 78,545 markers in 12 rules that
   stock ASAP7 blocks also break were not judged. ASAP7 has no LVS deck, and sign-off's LVS traced
   the metal and vias to the cells' pins without extracting devices. The kit has no antenna rules.
 * The power figures leave out glitches, because the activity comes from a simulation without cell
   delays.
+* The Liberty views leave out the 5% OCV, so their clock-to-output arcs read 12 to 21 ps
+  earlier than the routed block's own timing. The chip should apply the same derate to the
+  block (``runs/handoff_reading.rst``). The views hold the functional mode only, so the scan
+  pins and ``test_mode`` have no arcs.

@@ -27,6 +27,10 @@ final, M7 0.864 um          5a39836  GDS              +10.0     0         +7.6  
 sign-off, whole, fourth     5a39836  stopped          -         -         -          -         -      -
 final, M7 back to 0.544 um  1379bbd  GDS              +10.0     0         +5.7       0         0      20,310.9
 sign-off, whole, fifth      1379bbd  GDS              +10.6     0         +6.2       -         0      20,310.9
+sign-off, power, ir at SS   1379bbd  GDS              -         -         -          -         -      -
+final, M7 every 2.7 um      cb5c97c  GDS              +10.0     0         +7.1       0         0      20,212.8
+sign-off, whole, sixth      cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
+sign-off, whole, seventh    cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
 ==========================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -41,11 +45,13 @@ Records:
 - ``signoff_layout_partial.rst``: sign-off's timing and layout groups on the first routed layout
 - ``signoff_whole_1.rst``: the first whole sign-off run, its five failing checks and their mends
 - ``ir_and_idle_power.rst``: the grids tried for the static drop, and the attempts on idle power
-- ``signoff_whole_5.rst``: the fifth whole sign-off run, on the layout of record
-- ``signoff.csv``: the figures of that run, written by ``signoff run --record``
-- ``reports/``: the power and IR-drop summaries of the project's own checks
+- ``signoff_whole_5.rst``: the fifth whole sign-off run, on the grid with M7 straps every 5.4 um
+- ``signoff_whole_7.rst``: the sixth and seventh whole sign-off runs, on the layout of record
+- ``signoff.csv``: the figures of the seventh run, written by ``signoff run --record``
+- ``reports/``: the power summary of the project's own check (make power on cb5c97c)
 - ``idle_power_breakdown.rst``: the idle and full runs' power by clock gate, tree level, cell
   class and threshold, and the levers on the idle ratio
+- ``handoff_reading.rst``: the hand-off views read back as a user would
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the

@@ -10,74 +10,78 @@ with an AXI4-Lite control port at 675 MHz.
 ![Floorplan of the routed layout](doc/layout.png)
 
 The design is **not signed off**. The full design at `BLOCKS_PER_CYCLE = 2` is synthesized,
-placed, routed, recovered for leakage and streamed to GDS, and the RTL is frozen. Whole
-`signoff` runs have been made in both modes at the one level; on the layout of record the
-static drop on VDD is 2.004% against 2%, and the project's own power runs give an idle ratio of
-12.2% against 12%. Both stay open in `signoff/pending` after three attempts each
-([runs/ir_and_idle_power.rst](runs/ir_and_idle_power.rst)). The fifth whole run on the layout of record ends SIGNOFF OPEN: 27 checks pass and `ir` is the one open item.
+placed, routed, recovered for leakage and streamed to GDS, and the RTL is frozen. The seventh
+whole `signoff` run, on the layout of record (commit cb5c97c, M7 supply straps every 2.7 um),
+gives SIGNOFF PASS (28 checks); the static drop at SS is 1.54% on VDD and 1.44% on VSS. The project's own
+power runs still miss one target: the idle run's standard-cell power is 12.1% of the full
+load's at SS against 12%, open in `signoff/pending` after three attempts
+([runs/ir_and_idle_power.rst](runs/ir_and_idle_power.rst),
+[runs/idle_power_breakdown.rst](runs/idle_power_breakdown.rst)), so `make check_power` fails.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2372453 (the last RTL change, an assertion in the output unit that
 changes no logic). The outline from the frozen netlist, at 3:2 and 56% starting utilization, is
 a die of 247.05 x 164.70 um with a core of 240.57 x 160.38 um (55.6% at start, the rows rounded
-up). From here on an RTL change needs a reason from a report, a review or a failing test.
+up). The outline is one of the locked limits' goals, and the floorplan script takes it as
+numbers, so a later netlist changes the utilization and not the outline. From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The layout of record is that of `make final` on commit 1379bbd (unchanged by later commits; bit for bit the layout of
-b5fe132 and d71703f). Sign-off figures come from the fifth whole run on 1379bbd
-([runs/signoff_whole_5.rst](runs/signoff_whole_5.rst)); flow figures from the flow's own reports
-on that layout; power from `make power` on the identical layout of d71703f. Corners: slow (SS,
-0.63 V, 100 C), typical and fast, with extracted parasitics, 5% OCV and the specification's
-uncertainty.
+The layout of record is that of `make final` on commit cb5c97c, which later commits leave
+unchanged. Sign-off figures come from the seventh whole run on that layout
+([runs/signoff_whole_7.rst](runs/signoff_whole_7.rst)); flow figures from the flow's own reports
+on it; power from `make power` on it. Corners: slow (SS, 0.63 V, 100 C), typical and fast, with
+extracted parasitics, 5% OCV and the specification's uncertainty. Sign-off judges power and
+static IR drop at SS.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock `clk` | 740.7 ps | setup slack +10.6 ps at SS (sign-off), +10.0 ps (flow) | met |
+| Core clock `clk` | 740.7 ps | setup slack +13.6 ps at SS (sign-off), +10.0 ps (flow) | met |
 | AXI clock `axi_clk`, synchronous 2:1 | 1481.4 ps | in the same runs, no failing path | met |
-| Hold, every corner | 8 ps uncertainty | slack +6.2 ps at FF (sign-off), +5.7 ps (flow) | met |
+| Hold, every corner | 8 ps uncertainty | slack +5.5 ps at FF (sign-off), +7.1 ps (flow) | met |
 | Modes | `func`, `shift` at 10 ns | sign-off's slack check in both | met |
-| Insertion delay, both clocks | at most 380 ps | `clk` 315.1 ps (latest sink 338.0 ps), `axi_clk` 204.2 ps at SS (`make check_clocks`) | met |
-| Skew, both clocks | at most 60 ps | `clk` 41.7 ps, `axi_clk` 6.0 ps at SS (`make check_clocks`) | met |
-| SLVT share | at most 32% | 11.4% of 128,918 cells (`make check_slvt`) | met |
+| Insertion delay, both clocks | at most 380 ps | `clk` 326.4 ps (350.7 ps on the latest late arrival, with OCV), `axi_clk` 204.1 ps at SS (`make check_clocks`) | met |
+| Skew, both clocks | at most 60 ps | `clk` 43.0 ps, `axi_clk` 3.9 ps at SS (`make check_clocks`) | met |
+| SLVT share | at most 32% | 9.7% of 128,226 cells (`make check_slvt`) | met |
 | Throughput, every codeword through pass two | at most 256 cycles per codeword | 255.91 (`+test=workload`, 152 codewords) | met |
 | Latency, last pair to last word | at most 580 cycles | 490 (`+test=latency`) | met |
-| Standard-cell power at idle | at most 12% of full load at SS | 12.2% (4.58 of 37.59 mW); 7.0% at TT | open, three attempts |
-| Standard-cell power at partial load | at most 60% of full load at SS | 40.8% (15.35 of 37.59 mW); 37.9% at TT | met |
-| Static IR drop | at most 2% per rail | sign-off (TT, 0.7 V): VDD 2.004% (14.0 mV), VSS passes; own analysis (SS, 0.63 V): VDD 2.71%, VSS 2.13% | open, three grids |
-| Outline | 3:2 at 56% starting utilization | die 247.05 x 164.70 um, core 240.57 x 160.38 um, 55.6% at start, 61.2% routed | met, frozen |
+| Standard-cell power at idle | at most 12% of full load at SS | 12.1% (4.49 of 37.05 mW); 7.3% at TT | open, three attempts |
+| Standard-cell power at partial load | at most 60% of full load at SS | 41.3% (15.31 of 37.05 mW); 38.4% at TT | met |
+| Static IR drop | at most 2% per rail, at SS | VDD 1.54% (9.7 mV), VSS 1.44% (9.0 mV) at SS (sign-off, 712 feed points a rail) | met |
+| Outline | 3:2 at 56% starting utilization | die 247.05 x 164.70 um (40,689 um2, sign-off's goals check), core 240.57 x 160.38 um, 55.6% at start, 60.9% routed | met, frozen |
 | Pin sides, macro placement, layers | the plan's floorplan, M1 to M7 | floorplan check passes; signals on M2 to M7, supply pins M7 | met |
 | Router violations | none | 0 markers (flow); sign-off's routing check passes | met |
 | DRC and LVS | clean | sign-off's drc (85 windows) and lvs checks pass | met |
-| Planned size | about 80,000 cells | 106,573 synthesized, 128,918 routed | over, see runs |
+| Planned size | about 80,000 cells | 106,573 synthesized (sign-off's size check allows 1.5 times the plan), 128,226 routed | over the plan, see runs |
 | Bench on the RTL and the routed netlist | every run passes | 11 of 11 runs on the RTL; gate-level 22 of 22 in sign-off's gatesim | met |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | met |
 | Routed netlist against the RTL | proved equal | proved, scan held off (`make check_equivalence`) and by sign-off's equivalence check | met |
 | Scan shift, 16 chains | every chain flushes | all 16 chains, 25,174 flops (`make check_scan`) | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 passed, `ir` open), fifth whole run on 1379bbd | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), seventh whole run on cb5c97c; the own power check still fails | met by sign-off; the block is not signed off while `make check_power` fails |
 
 ## What is open
 
-- Static IR drop on VDD: 2.004% in sign-off against 2%, at the cells between the decoder's
-  message stores on the north edge; the project's own analysis at SS reads 2.71% on VDD and
-  2.13% on VSS. Three grids were tried; the next step works on that channel itself
-  ([runs/ir_and_idle_power.rst](runs/ir_and_idle_power.rst)).
-- Idle power: 12.2% of the full load at SS against 12%. The idle block's clock trees and flop
-  clock pins still draw 2.1 mW, and leakage 2.3 mW; leakage recovery, SLVT clock cells at a higher
-  threshold and a deeper recovery were tried. Gating the idle subtrees at the root is an RTL
-  change that this report would have to call for.
-- The power and IR-drop checks run by hand (`make power` takes about an hour), not in CI. Their
-  bad cases (`make check_power_bad`, `make check_ir_drop_bad`) were seen to fail on the layout
-  with M7 straps every 10.8 um, not rerun on the layout of record.
+- Idle power: 12.1% of the full load at SS against 12% (4.49 of 37.05 mW). By the breakdown of
+  the idle run, the ungated clock roots and their flops draw 2.1 mW and SLVT logic leaks 1.2 mW;
+  the levers left are a finer leakage recovery, lower-threshold leaf buffers in the gated trees,
+  and gating the memories' and control flops' clock in the RTL, which the power report would
+  have to call for after freeze.
+- `make power` takes about an hour, so the power check runs by hand, not in CI.
+- `make signoff` has been exercised step by step (its own scripts on the layout of 1379bbd, and
+  the whole `signoff run` by hand on cb5c97c), not yet run whole from a clean checkout. The
+  hand-off views were read back on the layout of 1379bbd ([runs/handoff_reading.rst](runs/handoff_reading.rst)),
+  not again on cb5c97c. No release has been made.
 - Surviving mutants 4, 24, 100, 102 and 106 cannot change an output (4, 24 and 106 only at C = 2);
   the run record on the bench argues each.
 - The cell count lies well above the plan's estimate at every lane count; the trial synthesis
-  record gives the causes. On the first routed layout about half of the 8,399 hold buffers
-  (4,010) fed scan inputs.
-- The locked limits give a planned size of 160,000 cells, where the requirements plan about
-  80,000 (the project row `limits_cells`).
+  record gives the causes (about one inverter for each QN-only flop, and the canceller at full
+  precision). On the first routed layout about half of the 8,399 hold buffers (4,010) fed scan
+  inputs.
+- The SRAM macros have typical views only, so their timing, their power and every drop figure
+  are estimates.
 
 ## Using the repository
 
@@ -93,7 +97,7 @@ uncertainty.
 | `make check_equivalence` | proves the routed netlist equal to the RTL, scan held off |
 | `make check_scan` | shifts a pattern through every scan chain of the routed netlist |
 | `make power`, `make check_power` | simulates the final netlist under the full, partial and idle runs, reports standard-cell and macro power at SS and TT, and judges the two ratios at SS (about an hour, out of CI) |
-| `make ir_drop`, `make check_ir_drop` | static drop of both rails at SS from the assumed M8 feed points, each macro at its own power plus 2 mW |
+| `make power_breakdown` | the full and idle runs' power by clock gate, tree level, cell class and threshold |
 | `make feed_points`, `make check_feed_points` | writes, or compares, the feed points of sign-off's IR check (`signoff/feed_points.toml`) from the routed layout |
 | `tools/run_bench.sh` | the top-level bench in either simulator, and the four-state runs |
 | `tests/unit/run.sh` | unit benches of the pass-two datapath |
