@@ -105,3 +105,87 @@ largest first:
    the control and arrival flops behind a gate is an RTL change.
 
 Hold buffers (0.065 mW) and the inverters after QN (0.059 mW) do not matter at idle.
+
+Finer leakage recovery
+----------------------
+
+The recovery stage (``flow/recover_power.tcl``) moved every candidate above a round's slack to
+RVT at once and sent back the cells that then sat under the 10 ps margin. Slack is shared by
+the cells of a path, so on a path of several SLVT cells each with 40 ps to spare, all of them
+moved, the path failed, and all of them went back, round after round. The log of the layout of
+commit 1379bbd shows it: the rounds at 20 ps to RVT and at 30 and 20 ps to LVT returned every
+cell they moved, and 14,696 SLVT cells stayed. The stage also moved 11 of the clock buffers to
+the macros (``clone_1_clkbuf_macro_*``) from LVT to RVT, because it told clock cells by name.
+
+The stage now finds the clock cells by walking the trees from the clock ports, and keeps the
+flops and every other cell that a tree clocks as they are too. The rounds at 200, 120, 80 and
+50 ps stay, but only the cells under the margin on their own pins or on their drivers' go back.
+Every other candidate with slack to spare is then tried alone, the leakiest first: SLVT to
+LVT, then LVT to RVT, keeping the last step after which the worst setup slack at SS is still
+10 ps or more. A threshold also changes a cell's input capacitance, and a flop whose QN drove a
+moved cell launched 0.15 ps earlier into a scan input, which took hold at FF from 5.74 to
+5.56 ps. The stage therefore sends back the moved cells on the nets of any hold path that ends
+under the hold slack it started from (one cell here).
+
+Both versions ran on a copy of that layout's ``13_detail_route.odb`` at four threads. The power
+comes from the snapshot's SAIF files of the three bench runs on the recovered database with its
+extracted SPEF, as in ``flow/power.tcl``, since a threshold swap keeps every net. The same
+reporting on the layout of record gives exactly its figures of ``make power``. Power is
+standard-cell power at SS in mW:
+
+==============================  ===================  ===================
+Figure                          Rounds (1379bbd)     Finer recovery
+==============================  ===================  ===================
+Full load                       37.587               36.830
+Partial load                    15.354               14.907
+Idle                            4.580                4.119
+Idle ratio (limit 12%)          12.19%               11.18%
+Partial ratio (limit 60%)       40.85%               40.48%
+Leakage, full / idle            1.795 / 2.333        1.442 / 1.867
+Leakage without activity        3.751                3.460
+SLVT, LVT, RVT cells            14,696 / 11,301 /    9,576 / 17,189 /
+                                102,921              102,153
+Setup WNS at SS                 +10.0 ps             +10.0 ps
+Hold WNS at FF                  +5.74 ps             +5.74 ps
+Stage run time, four threads    3 min 45 s           6 min 32 s to 8 min 15 s
+==============================  ===================  ===================
+
+The leakage without activity includes the macros and is the stage's own figure. The SLVT
+share is 7.4% (``scripts/check_slvt.py`` on the new DEF). The cell-by-cell pass tried 35,579
+cells in about 6 minutes: 11,368 went to RVT and 5,110 to LVT. The run time depends on the
+machine's load, which was about 13 on 15 cores in the slower runs, and the pass takes more
+than the rounds did, but the stage stays under 10 minutes. Three runs gave the same netlist.
+
+The revised stage is not in the flow of record yet: the layout of record (cb5c97c) and its
+seventh whole sign-off run use the rounds above, and taking the revised stage means a new
+layout, a new ``make power`` and a new whole run. Not run: the layout flow after the stage (fill, final views), the bench on the new netlist
+(the activity of the old one was used, which holds because only cell masters changed), the
+project's clock measurement on the recovered layout, equivalence and sign-off. Many more
+endpoints now sit just above the 10 ps margin, which the sign-off timing must confirm.
+
+A further lever, tried and not taken
+------------------------------------
+
+The gated trees' last level is 1,311 buffers, most of them SLVT, which draw about 0.4 mW of
+leakage at idle while the gates are closed. On the recovered database a scratch script moved
+them to LVT one at a time, the leakiest first, keeping each that left setup at SS at 10 ps or
+more and hold at FF at 5.74 ps or more in the same session: 759 of 1,291 stayed. The project's
+clock measurement (``flow/measure_clocks.tcl``) and the power reporting above on that database
+read:
+
+===========================  ==============  ====================
+Figure                       Finer recovery  and 759 leaf buffers
+===========================  ==============  ====================
+Idle, full (mW)              4.119, 36.830   3.855, 36.306
+Idle ratio                   11.18%          10.62%
+clk insertion, skew at SS    315.1, 41.7 ps  315.1, 41.7 ps
+clk latest arrival at SS     338.0 ps        340.6 ps
+Setup WNS at SS              +10.0 ps        +9.73 ps
+Hold WNS at FF               +5.74 ps        +5.74 ps
+===========================  ==============  ====================
+
+It would lower the idle ratio by another half point within the insertion and skew limits, but
+it changes clock cells, and the setup slack from a fresh load of the database (9.73 ps) was
+lower than the session had seen after its last swap (10.0 ps), so such a step would need its
+margin checked on a fresh timing run. Being a clock-tree change, it belongs with the clock
+tree stage rather than the leakage recovery.
