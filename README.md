@@ -66,9 +66,10 @@ static IR drop at SS.
 
 - Idle power: 12.1% of the full load at SS against 12% (4.49 of 37.05 mW). By the breakdown of
   the idle run, the ungated clock roots and their flops draw 2.1 mW and SLVT logic leaks 1.2 mW;
-  the levers left are a finer leakage recovery, lower-threshold leaf buffers in the gated trees,
-  and gating the memories' and control flops' clock in the RTL, which the power report would
-  have to call for after freeze.
+  a finer leakage recovery, tried on a copy of the 1379bbd layout, gave 11.18% at the same
+  setup and hold, and is the next layout's step (runs/idle_power_breakdown.rst); lower-threshold
+  leaf buffers in the gated trees and gating the memories' and control flops' clock in the RTL
+  are the levers after it.
 - `make power` takes about an hour, so the power check runs by hand, not in CI.
 - `make signoff` has been exercised step by step (its own scripts on the layout of 1379bbd, and
   the whole `signoff run` by hand on cb5c97c), not yet run whole from a clean checkout. The
