@@ -31,23 +31,40 @@ proc leakage_mw {} {
   return [expr {1000.0 * $watts}]
 }
 
-# Worst setup slack at the slow corner through an instance's outputs
-proc output_slack {inst} {
+# Worst setup slack at the slow corner on a cell's outputs and on the drivers of its inputs.
+# A slower cell also loads its drivers with other input capacitance, which can slow a path
+# that never passes through the cell itself.
+proc pin_slack {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return 1e9
+  }
+  set slack [get_property $pin slack_max]
+  expr {[string is double -strict $slack] ? $slack : 1e9}
+}
+
+proc slack_around {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
+    if {[$iterm isOutputSignal]} {
+      set worst [expr {min($worst, [pin_slack [$inst getName]/[[$iterm getMTerm] getName]])}]
+    } elseif {[$iterm isInputSignal]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set worst [expr {min($worst, [pin_slack [[$driver getInst] getName]/[[$driver getMTerm] getName]])}]
+        }
+      }
     }
   }
   return $worst
+}
+
+proc threshold_of {inst} {
+  lindex [regexp -inline {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]] 1
 }
 
 proc set_threshold {inst vt} {
@@ -60,84 +77,177 @@ proc set_threshold {inst vt} {
   return 1
 }
 
+# Clock network
+# Buffers, inverters and gates reached from the clock ports through their clock inputs, and
+# the flops and other cells that they clock. All keep their thresholds: the trees so that
+# insertion and skew stay as built, the flops because another threshold changes the load of
+# their clock pins on the tree's last level, which moved hold at the fast corner.
+proc mark_clock_cells {net} {
+  global clock_cell
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set is_gate [expr {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+    if {[info exists clock_cell([$inst getName])]} {
+      continue
+    }
+    set clock_cell([$inst getName]) 1
+    if {!$is_gate && ![regexp {^(BUF|INV)} $master]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        mark_clock_cells [$output getNet]
+      }
+    }
+  }
+}
+
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    mark_clock_cells [$block findNet [get_full_name $port]]
+  }
+}
+
 # Leakage recovery
 # At idle the standard cells' power at the slow corner is about half leakage, so cells with
-# setup slack to spare move to the regular threshold, in rounds from the largest slack down.
-# The twins of a cell have the same outline and pins, so the routed wires stay as they are.
-# Cells whose outputs then fall under the margin go back, until the round meets it. Clock
-# cells keep their threshold, so the trees keep their insertion and skew.
+# setup slack to spare move to a higher threshold. The twins of a cell have the same outline
+# and pins, so the routed wires stay as they are. The setup slack at the slow corner never
+# falls under the margin.
 set margin 10.0
-set block [ord::get_db_block]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(ICG|TAP|FILL|DECAP)} $master]} {
     continue
   }
-  if {[string match clkbuf* [$inst getName]] || [string match *clk* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[$inst isDoNotTouch]} {
+  if {[info exists clock_cell([$inst getName])] || [$inst isDoNotTouch]} {
     continue
   }
   lappend candidates $inst
+  set original([$inst getName]) [threshold_of $inst]
 }
-puts [format "Leakage recovery: %d candidates, thresholds %s, leakage %.3f mW at SS" \
-  [llength $candidates] [threshold_counts] [leakage_mw]]
+puts [format "Leakage recovery: %d candidates, %d clock cells and sinks kept, thresholds %s, leakage %.3f mW at SS" \
+  [llength $candidates] [array size clock_cell] [threshold_counts] [leakage_mw]]
+set start_time [clock seconds]
+set hold_before [worst_slack -min -corner fast]
 
-proc recover_round {threshold target} {
+# Rounds by slack
+# Every candidate above the round's slack moves to the regular threshold at once. Cells that
+# then sit under the margin, on their own pins or on their drivers', go back. Where none does
+# and the slack is still short, the half of the round that had the least slack goes back.
+proc recover_round {threshold} {
   global candidates margin
   set swapped {}
   foreach inst $candidates {
-    set previous [lindex [regexp -inline {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]] 1]
-    if {$previous eq "" || $previous eq $target} {
+    set previous [threshold_of $inst]
+    if {$previous eq "R"} {
       continue
     }
-    if {[output_slack $inst] > $threshold && [set_threshold $inst $target]} {
-      lappend swapped [list $inst $previous]
+    set slack [slack_around $inst]
+    if {$slack > $threshold && [set_threshold $inst R]} {
+      lappend swapped [list $inst $previous $slack]
     }
   }
+  set swapped [lsort -real -decreasing -index 2 $swapped]
   set returned 0
-  while {[worst_slack -max -corner slow] < $margin} {
+  while {[llength $swapped] > 0 && [worst_slack -max -corner slow] < $margin} {
     set still {}
-    set back 0
+    set back {}
     foreach entry $swapped {
-      lassign $entry inst previous
-      if {[output_slack $inst] < $margin} {
-        set_threshold $inst $previous
-        incr back
+      if {[slack_around [lindex $entry 0]] < $margin} {
+        lappend back $entry
       } else {
         lappend still $entry
       }
     }
+    if {[llength $back] == 0} {
+      set half [expr {[llength $swapped] / 2}]
+      set back [lrange $swapped $half end]
+      set still [lrange $swapped 0 [expr {$half - 1}]]
+    }
+    foreach entry $back {
+      lassign $entry inst previous
+      set_threshold $inst $previous
+    }
     set swapped $still
-    incr returned $back
-    # A path can also slow through the load that a swapped cell puts on a driver it does not
-    # lie behind; then the whole round goes back.
-    if {$back == 0} {
-      foreach entry $swapped {
-        lassign $entry inst previous
-        set_threshold $inst $previous
-      }
-      incr returned [llength $swapped]
-      set swapped {}
-      if {[worst_slack -max -corner slow] < $margin} {
-        error "setup slack [worst_slack -max -corner slow] ps under the margin after the round went back"
+    incr returned [llength $back]
+  }
+  if {[worst_slack -max -corner slow] < $margin} {
+    error "setup slack [worst_slack -max -corner slow] ps under the margin after the round went back"
+  }
+  puts [format "Leakage recovery above %s ps to R: %d cells, %d returned, WNS %.1f ps, leakage %.3f mW, %d s" \
+    $threshold [llength $swapped] $returned [worst_slack -max -corner slow] [leakage_mw] \
+    [expr {[clock seconds] - $::start_time}]]
+}
+
+foreach threshold {200 120 80 50} {
+  recover_round $threshold
+}
+
+# Cell by cell
+# Below 50 ps a path's slack is shared by the cells on it, so a round moves too many of them
+# at once. The rest go one at a time, the leakiest first: to the regular threshold where the
+# slack allows, else from SLVT to LVT, and back where neither keeps the margin.
+set corner [sta::find_corner slow]
+set remaining {}
+foreach inst $candidates {
+  if {[threshold_of $inst] ne "R" && [slack_around $inst] > $margin} {
+    set leakage [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 2]
+    lappend remaining [list $inst $leakage]
+  }
+}
+set moved {R 0 L 0}
+foreach entry [lsort -real -decreasing -index 1 $remaining] {
+  set inst [lindex $entry 0]
+  set previous [threshold_of $inst]
+  foreach target [expr {$previous eq "SL" ? {R L} : {R}}] {
+    set_threshold $inst $target
+    if {[worst_slack -max -corner slow] >= $margin} {
+      dict incr moved $target
+      break
+    }
+    set_threshold $inst $previous
+  }
+}
+puts [format "Leakage recovery cell by cell: %d tried, %d to R, %d to L, WNS %.1f ps, leakage %.3f mW, %d s" \
+  [llength $remaining] [dict get $moved R] [dict get $moved L] [worst_slack -max -corner slow] [leakage_mw] \
+  [expr {[clock seconds] - $start_time}]]
+
+# Hold at the fast corner
+# A higher threshold also changes a cell's input capacitance, and so the delay of the cell
+# that drives it. A flop whose QN drove a moved cell launched earlier into a scan input, so
+# every moved cell on the nets of a hold path that now ends under the starting slack goes back.
+set returned 0
+while {[worst_slack -min -corner fast] < $hold_before - 0.001} {
+  set back 0
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr {$hold_before - 0.001}] \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_property $point pin]]] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[info exists original($name)] && [threshold_of [$block findInst $name]] ne $original($name)} {
+          set_threshold [$block findInst $name] $original($name)
+          incr back
+        }
       }
     }
   }
-  puts [format "Leakage recovery above %s ps to %s: %d cells, %d returned, WNS %.1f ps, leakage %.3f mW" \
-    $threshold $target [llength $swapped] $returned [worst_slack -max -corner slow] [leakage_mw]]
+  if {$back == 0} {
+    error [format "hold slack at the fast corner fell from %.2f to %.2f ps, with no moved cell on its paths" \
+      $hold_before [worst_slack -min -corner fast]]
+  }
+  incr returned $back
 }
-
-# First to the regular threshold, then the super-low cells that could not go so far to the low one
-foreach threshold {200 120 80 50 30 20} {
-  recover_round $threshold R
+if {[worst_slack -max -corner slow] < $margin} {
+  error "setup slack [worst_slack -max -corner slow] ps under the margin after the hold step"
 }
-set candidates [lmap inst $candidates {expr {[string match *_ASAP7_75t_R [[$inst getMaster] getName]] ? [continue] : $inst}}]
-foreach threshold {50 30 20} {
-  recover_round $threshold L
-}
+puts [format "Leakage recovery: %d cells back for hold, hold %.2f ps at FF, WNS %.1f ps at SS, %d s" \
+  $returned [worst_slack -min -corner fast] [worst_slack -max -corner slow] [expr {[clock seconds] - $start_time}]]
 puts "Thresholds after: [threshold_counts]"
 
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/recover_power_setup.rpt
