@@ -401,6 +401,25 @@ check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
 	  cat build/cases/xstate/bench.out; echo "check_xstate failed on the bad case for another reason"; exit 1; \
 	fi
 
+# The register-file models must stop a run that reads and writes one address in one cycle,
+# and pass reads and writes at different addresses or in different cycles
+COLLISION_CASES ?= build/cases/regfile_collision
+
+.PHONY: check_memory_models check_memory_models_bad
+check_memory_models:
+	BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh apart
+
+# The check must fail in both simulators by the models' own message
+check_memory_models_bad:
+	@mkdir -p $(COLLISION_CASES)
+	@if BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh same > $(COLLISION_CASES)/same.out 2>&1; then \
+	  cat $(COLLISION_CASES)/same.out; echo "check_memory_models passed a read and a write at one address"; exit 1; \
+	elif [ "$$(grep -c 'FAIL  BENCH FAIL: .*u_rf: read and write at address 9 ' $(COLLISION_CASES)/same.out)" -eq 2 ]; then \
+	  cat $(COLLISION_CASES)/same.out; echo "check_memory_models failed on the bad case, as it must"; \
+	else \
+	  cat $(COLLISION_CASES)/same.out; echo "check_memory_models failed on the bad case for another reason"; exit 1; \
+	fi
+
 # Sign-off of the level
 # From a clean checkout: the layout to GDS and the hand-off views first, stopping at the first
 # failure, since nothing can be judged without them. Then the whole sign-off run and the

@@ -179,6 +179,9 @@ edge that raises the codeword's ``pcs_last``.
 
 No memory of the block can be reached from the ports. The coefficient banks are registers, and
 the sharing of the internal stores is specified in *openbill-icd design plan*, section Memories.
+No register-file store is ever read and written at one address in the same cycle, because the
+macros do not define the word read then, and the testbench's memory models stop any run that
+does. The transmit history has a single port, so the case cannot arise there.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks, the flow at full size through detailed routing,
-# equivalence of the routed netlist with the RTL, the scan shift through every chain, the routed
-# results, the floorplan check and the early sign-off on the placed layout.
+# Landing checks: sign-off's function checks, the memory models' collision check, the flow at full size
+# through detailed routing, equivalence of the routed netlist with the RTL, the scan shift through every
+# chain, the routed results, the floorplan check and the early sign-off on the placed layout.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -47,6 +47,8 @@ signoff_early() {
 }
 
 step function signoff_only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
+step memory-models make check_memory_models
+step memory-models-bad make check_memory_models_bad
 step flow make flow LAYOUT_THREADS=8
 step equivalence make check_equivalence EQUIV_THREADS=8
 step equivalence-bad make check_equivalence_bad EQUIV_THREADS=8

@@ -10,6 +10,8 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [256];
 
+  // One port serves both reads and writes, so a read and a write never meet in one cycle and,
+  // unlike the register files, this model needs no collision check.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

@@ -25,4 +25,43 @@ module fakeregfile_32x46 (
     end
   end
 
+  // Read and write at one address in one cycle
+  // The two ports have their own clock pins, so each enabled edge is stamped with its time and the
+  // stamps are compared once both edges of a time step have passed. An unknown enable or address
+  // never matches, so the unknown state before reset cannot fire it. The check is left out of
+  // coverage, so that the coverage figures stay those of the model.
+  // verilator coverage_off
+  realtime read_time;
+  realtime write_time;
+  logic [4:0] read_address;
+  logic [4:0] write_address;
+
+  initial begin
+    read_time = -1.0;
+    write_time = -2.0;
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      read_time <= $realtime;
+      read_address <= raddr_in;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      write_time <= $realtime;
+      write_address <= waddr_in;
+    end
+  end
+
+  always @(read_time or write_time) begin
+    if (read_time == write_time && read_address == write_address) begin
+      $display("BENCH FAIL: %m: read and write at address %0d at %0t", read_address, $realtime);
+      $error("read and write at one address in one cycle");
+      $finish;
+    end
+  end
+  // verilator coverage_on
+
 endmodule
