@@ -421,23 +421,30 @@ check_memory_models_bad:
 	fi
 
 # Sign-off of the level
-# From a clean checkout: the layout to GDS and the hand-off views first, stopping at the first
-# failure, since nothing can be judged without them. Then the whole sign-off run and the
-# project's own checks, each run whatever the others gave, with the failures listed at the
-# end. Only SIGNOFF PASS passes the run. The sign-off configuration reads the layout from
-# build/flow, so BUILD keeps its default here.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_CHECKS := signoff_run check_clocks check_slvt check_power check_scan check_xstate \
-  check_equivalence check_floorplan check_feed_points
+# From a clean checkout: the layout to GDS first, stopping at a failure, since nothing can be
+# judged without it. Then the whole sign-off run, in the background since it takes longest,
+# and the hand-off views and the project's own checks, each run whatever the others gave, with
+# the failures listed at the end. Only SIGNOFF PASS passes the run. The sign-off configuration
+# reads the layout from build/flow, so BUILD keeps its default here.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CHECKS := handoff check_clocks check_slvt check_power check_scan check_xstate \
+  check_memory_models check_equivalence check_floorplan check_feed_points
 
 .PHONY: signoff signoff_run
 signoff:
-	$(MAKE) final handoff
-	@failed=""; \
+	$(MAKE) final
+	@mkdir -p build/signoff
+	@start=$$(date +%s); \
+	$(MAKE) signoff_run > build/signoff/signoff_run.out 2>&1 & run=$$!; \
+	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	echo "== signoff_run"; \
+	wait $$run || failed="$$failed signoff_run"; \
+	cat build/signoff/signoff_run.out; \
+	echo "make signoff checks took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
