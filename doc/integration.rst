@@ -103,9 +103,80 @@ the mean arrival over all the clock's registers at every corner, and every ``set
 clock alone, and synthesis and placement count from the ideal edge. For example, the front end's
 data must reach the ``fe_`` pins within 300 ps of the edge's mean arrival at the port registers.
 The chip must therefore balance the front end's launching registers against the block's port
-registers rather than against the ``clk`` pin. The Liberty views were written from the same SDC
-and carry each port's arcs against the ``clk`` or ``axi_clk`` pin with the block's insertion delay
-inside them. A chip flow that reads the hand-off SDC itself needs that file beside it.
+registers rather than against the ``clk`` pin. A chip flow that reads the hand-off SDC itself needs
+that file beside it.
+
+Timing views
+------------
+
+The Liberty views hold the block as one cell, ``openbill_icd``, at the slow, typical and fast
+corners, in the functional mode. They were written from the routed block with its functional
+SDC, less the ``set_driving_cell`` line, so every arc starts at the block's pin and the chip's
+own drivers and loads apply. Each port's arcs count against the ``clk`` or ``axi_clk`` pin with
+the block's insertion delay inside them. The figures below are from the views of the layout of
+commit 2e22668 (``runs/handoff_reading.rst``).
+
+The block is timed with 5% OCV (``set_timing_derate -early 0.95`` and ``-late 1.05`` in its
+SDC). The tool that writes the views puts those derates into the timing checks and leaves them
+out of every delay, and a derate in the session that writes the views does not change that. The
+chip must therefore derate the block's delay arcs itself, and only those:
+
+====================================================  =====================  ===================
+Arcs of the block                                     At the chip            Derate in the views
+====================================================  =====================  ===================
+Clock to output (``pcs_*``, ``s_axi_*``)              0.95 early, 1.05 late  none
+Input setup and hold, clock period and pulse width    none                   5% OCV
+Insertion delay at ``clk`` and ``axi_clk``            from the table below   none
+====================================================  =====================  ===================
+
+A chip-wide ``set_timing_derate -early 0.95`` and ``set_timing_derate -late 1.05`` does exactly
+this, because without ``-cell_check`` it scales cell and wire delays and leaves the checks alone.
+A chip that derates by library cell gives the block the same factors as cell delays::
+
+    set_timing_derate -cell_delay -early 0.95 [get_lib_cells */openbill_icd]
+    set_timing_derate -cell_delay -late 1.05 [get_lib_cells */openbill_icd]
+
+The block must never get a ``-cell_check`` derate, since its checks would then carry the OCV
+twice, and the hold checks would come out optimistic (by 8.4 ps at ``fe_eq[0]`` at the slow
+corner). A chip that runs with another OCV than 5% takes its own factors for the delay arcs. The
+checks keep the block's 5%.
+
+Read with these derates, the views give the routed block's own slack to within 0.5 ps, on the
+pessimistic side. Without them the clock-to-output arcs are 11 to 19 ps optimistic in both setup
+and hold. The table gives the slack of ``pcs_data[0]`` with an output delay of 0 and 5 fF against
+the ``clk`` pin, in ps:
+
+=======  =====  =============  ===========  ==================
+Corner   Check  Routed block   View alone   View with derates
+=======  =====  =============  ===========  ==================
+slow     setup  313.53         332.40       313.09
+slow     hold   339.51         357.61       339.33
+typical  setup  414.28         428.39       413.87
+typical  hold   254.37         268.15       254.34
+fast     setup  468.89         480.66       468.76
+fast     hold   207.74         218.96       207.61
+=======  =====  =============  ===========  ==================
+
+The insertion delay that the views give at each clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``) is that of the routed tree without OCV, and a derate at the chip does not
+reach it, because the timer takes it as the block's internal latency and not as an arc. The chip's
+clock tree must be balanced against the derated figures, which are the earliest insertion times
+0.95 and the latest times 1.05. In ps, for a rising edge at the pin with no slew:
+
+=======  ==================  ==================  ==================  ==================
+Corner   ``clk``, view       ``clk``, derated    ``axi_clk``, view   ``axi_clk``, derated
+=======  ==================  ==================  ==================  ==================
+slow     248.8 to 296.5      236.3 to 311.3      161.3 to 174.7      153.3 to 183.4
+typical  188.6 to 226.9      179.1 to 238.2      125.9 to 136.0      119.6 to 142.8
+fast     156.0 to 190.4      148.2 to 199.9      105.5 to 116.6      100.3 to 122.5
+=======  ==================  ==================  ==================  ==================
+
+The views hold the functional mode with scan held off, so ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` have no arcs, and the chip must time scan from the shift-mode SDC on
+the netlist. The reset pins have setup and hold checks against their own clocks, but the views
+leave out the SDC's bound on them and its hold exception, so their arcs are tighter than the
+block's own timing. The memories have typical views only, and every corner reads them with a 10%
+derate.
 
 Test pins and scan
 ------------------
@@ -223,7 +294,6 @@ What is open
   the metal and vias to the cells' pins without extracting devices. The kit has no antenna rules.
 * The power figures leave out glitches, because the activity comes from a simulation without cell
   delays.
-* The Liberty views leave out the 5% OCV, so their clock-to-output arcs read 12 to 21 ps
-  earlier than the routed block's own timing. The chip should apply the same derate to the
-  block (``runs/handoff_reading.rst``). The views hold the functional mode only, so the scan
-  pins and ``test_mode`` have no arcs.
+* The Liberty views leave the 5% OCV out of their clock-to-output arcs and insertion delays,
+  which the chip must derate as section Timing views says. They hold the functional mode only,
+  so the scan pins and ``test_mode`` have no arcs.
