@@ -35,10 +35,14 @@ set die_height [expr {$die_top - $die_bottom}]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
 # Outline
+# Frozen at RTL freeze, 3:2 at 56% starting utilization on the frozen netlist
+set frozen_outline {die_width 247.05 die_height 164.70 core_width 240.57 core_height 160.38}
 set ratio [expr {$die_width / $die_height}]
-set frozen [expr {abs($die_width - 247.05) < 0.001 && abs($die_height - 164.70) < 0.001}]
+set frozen [expr {abs($die_width - [dict get $frozen_outline die_width]) < 0.001
+  && abs($die_height - [dict get $frozen_outline die_height]) < 0.001}]
 result outline [expr {$frozen && abs($ratio - 1.5) < 0.002}] \
-  [format "die %.3f x %.3f um, ratio %.4f, frozen at 247.05 x 164.70 um" $die_width $die_height $ratio]
+  [format "die %.3f x %.3f um, ratio %.4f, frozen at %s x %s um" $die_width $die_height $ratio \
+    [dict get $frozen_outline die_width] [dict get $frozen_outline die_height]]
 
 # Utilization
 # Placement starts at 56% and the repairs before the clock tree add a few points.
@@ -314,8 +318,7 @@ result routing_layers [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "pins and settings on M1 to M7, supply pins on M7"}]
 
 # Flow settings
-# The floorplan takes the outline frozen at RTL freeze (3:2, 56% at start on the frozen
-# netlist) as numbers, and the grid's pins are its M7 straps.
+# The floorplan takes the frozen outline as numbers, and the grid's pins are its M7 straps.
 proc script_text {name} {
   set handle [open $::env(FLOW_DIR)/$name]
   set text [read $handle]
@@ -323,7 +326,7 @@ proc script_text {name} {
   return $text
 }
 set problems {}
-foreach {name value} {die_width 247.05 die_height 164.70 core_width 240.57 core_height 160.38} {
+foreach {name value} $frozen_outline {
   if {![regexp "\nset $name $value\n" [script_text floorplan.tcl]]} {
     lappend problems "floorplan.tcl does not set $name to the frozen $value um"
   }
