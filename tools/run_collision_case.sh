@@ -1,18 +1,19 @@
 #!/usr/bin/env bash
-# Usage: tools/run_collision_case.sh apart|same
+# Usage: tools/run_collision_case.sh apart|same|never_idle
 # Runs the register-file collision bench in Verilator and in Poppy. BENCH_OUT names the output folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-case_name=${1:?apart or same}
+case_name=${1:?apart, same or never_idle}
 out=${BENCH_OUT:-build/cases/regfile_collision}
 mkdir -p "$out"
 
 sources=(tb/macros/fakeregfile_32x46.sv tb/cells/ICGx2_ASAP7_75t_R.sv tests/cases/regfile_collision_tb.sv)
 plusargs=()
-if [ "$case_name" = same ]; then
-  plusargs=(+same_address)
-fi
+case "$case_name" in
+  same) plusargs=(+same_address) ;;
+  never_idle) plusargs=(+never_idle) ;;
+esac
 status=0
 
 # A run passes on its own exit status and a last line of BENCH PASS, the simulator's closing lines aside
