@@ -401,24 +401,29 @@ check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
 	  cat build/cases/xstate/bench.out; echo "check_xstate failed on the bad case for another reason"; exit 1; \
 	fi
 
-# The register-file models must stop a run that reads and writes one address in one cycle,
-# and pass reads and writes at different addresses or in different cycles
+# The register-file models must stop a run that reads and writes one address in one cycle once
+# their ports have been idle, and pass reads and writes at different addresses or in different
+# cycles, and one address at both ports before that, as at power-up
 COLLISION_CASES ?= build/cases/regfile_collision
 
 .PHONY: check_memory_models check_memory_models_bad
 check_memory_models:
 	BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh apart
 
-# The check must fail in both simulators by the models' own message
+# The check must fail in both simulators by the models' own message, on a read and a write at
+# one address, and on ports that are never idle
 check_memory_models_bad:
 	@mkdir -p $(COLLISION_CASES)
-	@if BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh same > $(COLLISION_CASES)/same.out 2>&1; then \
-	  cat $(COLLISION_CASES)/same.out; echo "check_memory_models passed a read and a write at one address"; exit 1; \
-	elif [ "$$(grep -c 'FAIL  BENCH FAIL: .*u_rf: read and write at address 9 ' $(COLLISION_CASES)/same.out)" -eq 2 ]; then \
-	  cat $(COLLISION_CASES)/same.out; echo "check_memory_models failed on the bad case, as it must"; \
-	else \
-	  cat $(COLLISION_CASES)/same.out; echo "check_memory_models failed on the bad case for another reason"; exit 1; \
-	fi
+	@for case in same never_idle; do \
+	  if [ $$case = same ]; then message='read and write at address 9 '; else message='never idle together'; fi; \
+	  if BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh $$case > $(COLLISION_CASES)/$$case.out 2>&1; then \
+	    cat $(COLLISION_CASES)/$$case.out; echo "check_memory_models passed the $$case case"; exit 1; \
+	  elif [ "$$(grep -c "FAIL  BENCH FAIL: .*u_rf: .*$$message" $(COLLISION_CASES)/$$case.out)" -eq 2 ]; then \
+	    cat $(COLLISION_CASES)/$$case.out; echo "check_memory_models failed on the $$case case, as it must"; \
+	  else \
+	    cat $(COLLISION_CASES)/$$case.out; echo "check_memory_models failed on the $$case case for another reason"; exit 1; \
+	  fi; \
+	done
 
 # Sign-off of the level
 # From a clean checkout: the layout to GDS first, stopping at a failure, since nothing can be

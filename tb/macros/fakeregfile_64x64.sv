@@ -27,8 +27,10 @@ module fakeregfile_64x64 (
 
   // Read and write at one address in one cycle
   // The two ports have their own clock pins, so each enabled edge is stamped with its time and the
-  // stamps are compared once both edges of a time step have passed. An unknown enable or address
-  // never matches, so the unknown state before reset cannot fire it. The check is left out of
+  // stamps are compared once both edges of a time step have passed. Until reset reaches them, the
+  // ports carry the power-up state of the flops that drive them, so the check starts once both
+  // ports have been idle at one edge, as they are in reset, and a run in which they never were
+  // fails at its end. An unknown enable or address never matches. The check is left out of
   // coverage, so that the coverage figures stay those of the model.
   // verilator coverage_off
   realtime read_time;
@@ -36,9 +38,21 @@ module fakeregfile_64x64 (
   logic [5:0] read_address;
   logic [5:0] write_address;
 
+  bit armed;
+  bit clocked;
+
   initial begin
     read_time = -1.0;
     write_time = -2.0;
+    armed = 1'b0;
+    clocked = 1'b0;
+  end
+
+  always @(posedge rclk or posedge wclk) begin
+    clocked <= 1'b1;
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      armed <= 1'b1;
+    end
   end
 
   always @(posedge rclk) begin
@@ -56,10 +70,15 @@ module fakeregfile_64x64 (
   end
 
   always @(read_time or write_time) begin
-    if (read_time == write_time && read_address == write_address) begin
+    if (armed && read_time == write_time && read_address == write_address) begin
       $display("BENCH FAIL: %m: read and write at address %0d at %0t", read_address, $realtime);
       $error("read and write at one address in one cycle");
       $finish;
+    end
+  end
+  final begin
+    if (clocked && !armed) begin
+      $display("BENCH FAIL: %m: the ports were never idle together, so the collision check never started");
     end
   end
   // verilator coverage_on

@@ -5,11 +5,11 @@ module regfile_collision_tb;
 
   logic clk = 1'b0;
   logic write_clk;
-  logic ren = 1'b0;
-  logic [4:0] raddr = '0;
+  logic ren;
+  logic [4:0] raddr;
   logic [45:0] rdata;
-  logic wen = 1'b0;
-  logic [4:0] waddr = '0;
+  logic wen;
+  logic [4:0] waddr;
   logic [45:0] wdata = '0;
 
   // The write clock passes a clock gate, so its edge comes a delta after the read clock's
@@ -44,7 +44,22 @@ module regfile_collision_tb;
   endtask
 
   initial begin
-    // Unknown enables and addresses, as before reset
+    // Both ports at one address, as flops at power-up may drive them before reset; a run that
+    // never lets the ports idle must fail at its end
+    ren = 1'b1;
+    raddr = 5'd31;
+    wen = 1'b1;
+    waddr = 5'd31;
+    if ($test$plusargs("never_idle")) begin
+      repeat (4) access(1'b1, 5'd31, 1'b1, 5'd31);
+      @(negedge clk);
+      $display("BENCH PASS");
+      $finish;
+    end
+    access(1'b1, 5'd31, 1'b1, 5'd31);
+    access(1'b0, 5'd0, 1'b0, 5'd0);
+
+    // Unknown enables and addresses
     access(1'bx, 5'bx, 1'b0, 5'bx);
     access(1'b0, 5'bx, 1'bx, 5'bx);
     access(1'b1, 5'bx, 1'b1, 5'd3);
