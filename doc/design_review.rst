@@ -81,7 +81,7 @@ the plan, again with nothing run, gave the cases R1 to R5.
    * - Added after the review: a register-file macro read and written at one address in one cycle returns an undefined word.
      - check
      - None needed in the RTL, since no unit does it.
-     - A check in the testbench's models of the register files, which stops the run. It held in every run of the top-level bench in both simulators, in the four-state and random-start runs, in the unit benches, and in simulator runs of the routed netlist under the full, partial and idle loads; it fails on its bad case (``make check_memory_models_bad``).
+     - A check in the testbench's models of the register files, which stops the run. It starts once a store's two ports have been idle at one edge, as reset leaves them, since before that they carry the flops' power-up state. It held in every run of the top-level bench in both simulators, in the four-state and random-start runs, in the unit benches, and in sign-off's gate-level runs; it fails on its bad cases (``make check_memory_models_bad``).
 
 Checked and found sound in the review: the code structure (degrees three and 24, rate 7/8, the
 same number of missing block columns per lane at C = 2, 4 and 8, girth six, invertible parity
