@@ -156,12 +156,38 @@ cells in about 6 minutes: 11,368 went to RVT and 5,110 to LVT. The run time depe
 machine's load, which was about 13 on 15 cores in the slower runs, and the pass takes more
 than the rounds did, but the stage stays under 10 minutes. Three runs gave the same netlist.
 
-The revised stage is not in the flow of record yet: the layout of record (cb5c97c) and its
-seventh whole sign-off run use the rounds above, and taking the revised stage means a new
-layout, a new ``make power`` and a new whole run. Not run: the layout flow after the stage (fill, final views), the bench on the new netlist
-(the activity of the old one was used, which holds because only cell masters changed), the
-project's clock measurement on the recovered layout, equivalence and sign-off. Many more
-endpoints now sit just above the 10 ps margin, which the sign-off timing must confirm.
+The revised stage went into the flow at commit 2e22668, written again from this record, since
+the trial's script had not been kept. Its single steps try the regular threshold first and
+then, for an SLVT cell, the low one, which keeps the same cells as stepping from SLVT to LVT
+and on to RVT. ``make flow`` and ``make final`` at that commit rebuilt the layout of cb5c97c
+from its routed database, and ``make power`` and ``make check_power`` then ran on it. Two runs of
+the stage at eight threads wrote the same netlist and DEF, byte for byte (7 min 30 s each).
+Standard-cell power at SS in mW, from ``make power``:
+
+==============================  ===================  ===================
+Figure                          cb5c97c (rounds)     2e22668 (finer)
+==============================  ===================  ===================
+Full load                       37.050               36.566
+Partial load                    15.314               14.983
+Idle                            4.490                4.161
+Idle ratio (limit 12%)          12.1%                11.4%
+Partial ratio (limit 60%)       41.3%                41.0%
+Leakage, full / idle            1.652 / 2.095        1.391 / 1.761
+SLVT, LVT, RVT cells            12,425 / 14,335 /    8,249 / 20,260 /
+                                101,466              99,717
+SLVT share                      9.7%                 6.4%
+Setup WNS at SS (flow)          +10.0 ps             +10.0 ps
+Hold WNS at FF (flow)           +7.1 ps              +7.1 ps
+clk insertion, skew at SS       326.4, 43.0 ps       315.8, 32.4 ps
+==============================  ===================  ===================
+
+The stage's log: 37,548 cells tried one at a time, 11,658 to RVT and 4,050 to LVT, and one cell
+back for hold (hold at FF 7.15 ps, as it started). The clock insertion fell because the old stage
+had moved 11 of the buffers to the macros to RVT, and the new one keeps every clock cell. The
+idle ratio is 0.6 points under its limit, so the next lever below was not needed. Sign-off's
+slack, corners, power and ir groups on this layout (``signoff run --only``) passed: setup
++6.4 ps at SS (it was +13.6 ps on cb5c97c, the worst path now from the LLR store's read data
+into the APP file), hold +5.1 ps, static drop at SS 1.545% on VDD and 1.436% on VSS.
 
 A further lever, tried and not taken
 ------------------------------------
