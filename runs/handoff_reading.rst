@@ -177,5 +177,8 @@ What was not read
 -----------------
 
 The views were not read in another timer or in a chip-level router, and no wire was routed to
-the LEF's pins. ``make handoff`` was not run, so its header lines and manifest, and the power
-reports that it copies, were not read on this layout.
+the LEF's pins. ``make handoff`` was not run for this reading. It ran later inside ``make signoff``
+on a clean checkout of the release commit 18cadf6, which rebuilt this layout: there the LEF,
+netlist and Liberty views equal the files read here after their one header line, the SPEF is the
+same file, the folder holds the nine power reports and a manifest of 18 files, and the stand-alone
+SDCs passed their comparison with the committed ones.

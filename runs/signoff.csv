@@ -13,11 +13,11 @@ openbill_icd,die_area_um2,40689.1
 openbill_icd,die_aspect,1.5
 openbill_icd,excepted_endpoints,4
 openbill_icd,exceptions,9
-openbill_icd,hold_slack_ns,0.005538
+openbill_icd,hold_slack_ns,0.005106
 openbill_icd,max_delays_ns,2.2221
 openbill_icd,period_ns,0.7407
-openbill_icd,power_mw,185.466
-openbill_icd,setup_slack_ns,0.013646
+openbill_icd,power_mw,184.986
+openbill_icd,setup_slack_ns,0.006437
 openbill_icd,synth_cells,106573
 openbill_icd,timed_endpoints,103230
 openbill_icd,wire_length_um,1.10159e+06
