@@ -31,6 +31,14 @@ sign-off, power, ir at SS   1379bbd  GDS              -         -         -     
 final, M7 every 2.7 um      cb5c97c  GDS              +10.0     0         +7.1       0         0      20,212.8
 sign-off, whole, sixth      cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
 sign-off, whole, seventh    cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
+final, finer recovery       2e22668  GDS              +10.0     0         +7.1       0         0      20,212.8
+sign-off, four groups       2e22668  GDS              +6.4      0         +5.1       -         -      20,212.8
+sign-off, function          985a3da  gate level       -         -         -          -         -      -
+sign-off, bench, gatesim    none     gate level       -         -         -          -         -      -
+make signoff, clean clone   18cadf6  GDS              +6.4      0         +5.1       0         0      20,212.8
+sign-off, release, --record 18cadf6  stopped          -         -         -          -         -      -
+sign-off, record            18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
+sign-off, release           18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
 ==========================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -47,11 +55,14 @@ Records:
 - ``ir_and_idle_power.rst``: the grids tried for the static drop, and the attempts on idle power
 - ``signoff_whole_5.rst``: the fifth whole sign-off run, on the grid with M7 straps every 5.4 um
 - ``signoff_whole_7.rst``: the sixth and seventh whole sign-off runs, on the layout of record
-- ``signoff.csv``: the figures of the seventh run, written by ``signoff run --record``
+- ``signoff.csv``: the figures of the record run on the release build of 18cadf6, written by
+  ``signoff run --record``
 - ``reports/``: the power summary of the project's own check (make power on cb5c97c)
 - ``idle_power_breakdown.rst``: the idle and full runs' power by clock gate, tree level, cell
   class and threshold, and the levers on the idle ratio
 - ``handoff_reading.rst``: the hand-off views read back as a user would
+- ``signoff_2e22668.rst``: sign-off on the layout with the finer leakage recovery, the memory
+  collision check's first gate-level runs, and ``make signoff`` from a clean checkout
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the

@@ -92,3 +92,19 @@ final netlist, SPEF, LEF, the three Liberty views, the power reports) except the
 differs in 1,638 bytes, all in the date stamps of the library and of its 272 structures; with
 those left out, both files hash the same. The GDS writer stamps the time of writing, so a rebuilt
 GDS never matches byte for byte; the flow does not yet write fixed stamps.
+
+Record and release runs
+-----------------------
+
+On the same build, ``signoff run signoff/openbill_icd.toml --release --record`` stopped at once
+with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``, so the two ran apart, each whole at twelve jobs. ``--record`` gave SIGNOFF PASS (28 passed,
+the record check itself not applicable while it writes, 34 min) and wrote ``runs/signoff.csv``:
+setup slack 0.006437 ns, hold slack 0.005106 ns and power 184.986 mW replace the seventh run's
+0.013646 ns, 0.005538 ns and 185.466 mW, and every other figure stayed. ``--release`` then read
+that record and gave the release verdict (33 min)::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS openbill_icd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release. Its figures are those of the ``make signoff`` run above.
