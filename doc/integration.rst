@@ -9,8 +9,8 @@ fast corners, the routed netlist, the SPEF, and one SDC for each mode (``func`` 
 What the block does at its ports and registers is specified in *openbill-icd interface*. This page
 gives what the chip needs around it.
 
-The figures here come from the layout of record, that of ``make final`` on commit cb5c97c, unless
-a table names another run.
+The figures here come from the layout of release 1.0, that of ``make final`` on commit 2e22668,
+which the release commit 18cadf6 rebuilds, unless a table names another run.
 
 Pins and layers
 ---------------
@@ -49,7 +49,7 @@ remains comes out of the clock uncertainty of 22 ps for setup and 8 ps for hold,
 cover jitter. Only rising edges clock the block.
 
 Inside the block the insertion delay is at most 380 ps and the skew at most 60 ps on both clocks,
-at every corner and in both modes. At SS the layout of record has 326.4 ps of insertion and 43.0
+at every corner and in both modes. At SS the layout of record has 315.8 ps of insertion and 32.4
 ps of skew on ``clk``, and 204.1 ps and 3.9 ps on ``axi_clk`` (``make check_clocks``), where
 insertion is the latency of the last register to see the edge. In the ``shift`` mode both clocks
 run at 10 ns and are again timed as one source with aligned edges.
@@ -218,7 +218,7 @@ Power
 The block's supply pins are its M7 straps, one VDD and one VSS strap in each pitch.
 
 ========================  ============================================================
-Supply pins               Layout of record (cb5c97c)
+Supply pins               Layout of record (2e22668)
 ========================  ============================================================
 Layer and direction       M7, north to south over the full height of the die
 Width                     0.544 um, with 0.48 um between a VSS strap and the VDD strap
@@ -249,13 +249,13 @@ the same at both corners and is an estimate.
 =======  ============================  ============================  =====================
 Load     Standard cells at SS (mW)     Standard cells at TT (mW)     Macros (mW, estimate)
 =======  ============================  ============================  =====================
-Full     37.05                         43.66                         117.47
-Partial  15.31                         16.78                         81.79
-Idle     4.49                          3.20                          49.42
+Full     36.57                         43.47                         117.47
+Partial  14.98                         16.70                         81.79
+Idle     4.16                          3.15                          49.42
 =======  ============================  ============================  =====================
 
 At SS (0.63 V, 100 C), the corner of the specification's targets, the partial run's standard-cell
-power is 41.3% of the full run's and the idle run's 12.1%, against limits of 60% and 12%.
+power is 41.0% of the full run's and the idle run's 11.4%, against limits of 60% and 12%.
 
 Sign-off's IR check takes the power of the full workload at the corner that the locked limits
 name, adds 2 mW to each SRAM macro, feeds each rail at its feed points and reports the worst
@@ -268,23 +268,22 @@ Sign-off run                    Layout   Corner      VDD               VSS
 Fifth whole run                 1379bbd  TT, 0.7 V   2.004% (14.0 mV)  below 2%
 Power and IR checks alone       1379bbd  SS, 0.63 V  2.35% (14.8 mV)   2.15% (13.6 mV)
 Sixth and seventh whole runs    cb5c97c  SS, 0.63 V  1.54% (9.7 mV)    1.44% (9.0 mV)
+Release runs                    2e22668  SS, 0.63 V  1.55% (9.7 mV)    1.44% (9.0 mV)
 ==============================  =======  ==========  ================  ================
 
 The first two rows are on the earlier grid, with M7 straps every 5.4 um. There the drop at SS lay
 at the check-node memories on the north edge, above the last VDD feed row at y = 150 um, and
-most of it along the M7 straps between that row and the memories, so the layout of record has
-twice the straps (``runs/ir_and_idle_power.rst``). The whole runs on it are
-``signoff run signoff/openbill_icd.toml -j 8 --record`` (``runs/signoff_whole_7.rst``). Its
-worst VDD drop sits at a cell on the north edge at (114.6, 161.2) um, its worst VSS drop at a
-check-node memory at (148.4, 153.5) um. Sign-off's power at SS for the whole block on the full
-workload, macros included, is 185.5 mW in those runs (an estimate).
+most of it along the M7 straps between that row and the memories, so cb5c97c has twice the
+straps (``runs/ir_and_idle_power.rst``). The layout of record keeps that grid and changes only
+cell thresholds. The release runs on it are ``make signoff``'s whole run and ``signoff run``
+with ``--record`` and with ``--release`` (``runs/signoff_2e22668.rst``). Its worst VDD drop sits
+at a cell on the north edge at (114.6, 161.2) um, its worst VSS drop at a check-node memory at
+(148.4, 153.5) um. Sign-off's power at SS for the whole block on the full workload, macros
+included, is 185.0 mW in those runs (an estimate).
 
 What is open
 ------------
 
-* The block is not signed off, because the idle run's standard-cell power is 12.1% of the full
-  run's at SS, against 12%. The seventh whole sign-off run on the layout of record gives
-  SIGNOFF PASS, so that ratio is the one open item.
 * The SRAM macros have typical views only. Their timing is derated by 10%, and their power and
   every drop figure are estimates. The GDS holds them as empty cells under their LEF names, since
   the kit has no layout for them, and sign-off's DRC and LVS took them from their LEF pins. The
