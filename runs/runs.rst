@@ -54,10 +54,10 @@ Records:
 - ``signoff_whole_1.rst``: the first whole sign-off run, its five failing checks and their mends
 - ``ir_and_idle_power.rst``: the grids tried for the static drop, and the attempts on idle power
 - ``signoff_whole_5.rst``: the fifth whole sign-off run, on the grid with M7 straps every 5.4 um
-- ``signoff_whole_7.rst``: the sixth and seventh whole sign-off runs, on the layout of record
+- ``signoff_whole_7.rst``: the sixth and seventh whole sign-off runs, on the layout of cb5c97c
 - ``signoff.csv``: the figures of the record run on the release build of 18cadf6, written by
   ``signoff run --record``
-- ``reports/``: the power summary of the project's own check (make power on cb5c97c)
+- ``reports/``: the power summary of the project's own check (make power on the layout of 2e22668)
 - ``idle_power_breakdown.rst``: the idle and full runs' power by clock gate, tree level, cell
   class and threshold, and the levers on the idle ratio
 - ``handoff_reading.rst``: the hand-off views read back as a user would
