@@ -1,0 +1,7 @@
+# The project simulator's command line for unit benches, included by the top Makefile.
+# Poppy compiles and runs at once, in four states, and exits 1 on $error or a failed assertion.
+
+SIM_THREADS ?= 4
+
+# $(call SIMULATE,FILE LIST,TOP,ARGUMENTS)
+SIMULATE = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) --threads $(SIM_THREADS) $(3)
