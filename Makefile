@@ -17,6 +17,8 @@ SDC_SHIFT := flow/constraints/openbill_icd_shift.sdc
 include tools/tools.mk
 include tests/scan/scan.mk
 include tests/power/power.mk
+include tools/simulate.mk
+include tests/unit/decoder.mk
 
 export TOP BLOCKS_PER_CYCLE PLATFORM_DIR SYNTH_THREADS
 export RTL_FILE_LIST := $(abspath $(RTL_FILE_LIST))

@@ -63,6 +63,8 @@ Records:
 - ``handoff_reading.rst``: the hand-off views read back as a user would
 - ``signoff_2e22668.rst``: sign-off on the layout with the finer leakage recovery, the memory
   collision check's first gate-level runs, and ``make signoff`` from a clean checkout
+- ``unit_benches.rst``: the decoder's unit bench in the simulator, the syndrome unit's bench and
+  the mutations that each was seen to fail on
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks, the memory models' collision check, the flow at full size
+# Landing checks: sign-off's function checks, the memory models' collision check, the unit benches
+# (pass two, syndrome, and the decoder at every lane count in both simulators), the flow at full size
 # through detailed routing, equivalence of the routed netlist with the RTL, the scan shift through every
 # chain, the routed results, the floorplan check and the early sign-off on the placed layout.
 set -u
@@ -49,6 +50,8 @@ signoff_early() {
 step function signoff_only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step memory-models make check_memory_models
 step memory-models-bad make check_memory_models_bad
+step unit tests/unit/run.sh
+step decoder-unit make decoder-unit
 step flow make flow LAYOUT_THREADS=8
 step equivalence make check_equivalence EQUIV_THREADS=8
 step equivalence-bad make check_equivalence_bad EQUIV_THREADS=8

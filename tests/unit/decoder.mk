@@ -38,6 +38,6 @@ decoder-unit-simulator:
 	mkdir -p $(DECODER_BUILD)
 	for lanes in $(DECODER_LANE_COUNTS); do \
 	  $(call SIMULATE,$(DECODER_FILES),icd_decoder_tb,-GBLOCKS_PER_CYCLE=$$lanes +passes=$(DECODER_PASSES) +seed=$(DECODER_SEED)) \
-	    > $(DECODER_BUILD)/simulator_$$lanes.log 2>&1; \
-	  grep -q '^BENCH PASS' $(DECODER_BUILD)/simulator_$$lanes.log || exit 1; \
+	    > $(DECODER_BUILD)/simulator_$$lanes.log 2>&1 || { tail -n 20 $(DECODER_BUILD)/simulator_$$lanes.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(DECODER_BUILD)/simulator_$$lanes.log || { tail -n 20 $(DECODER_BUILD)/simulator_$$lanes.log; exit 1; }; \
 	done

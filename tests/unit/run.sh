@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds and runs the pass-two unit testbenches in Verilator.
+# Builds and runs the pass-two unit testbenches and the syndrome unit's bench in Verilator.
 # Usage: tests/unit/run.sh [bench ...]   (default: all benches)
 # BUILD_DIR sets the build folder (default build/passtwo under the repository).
 set -euo pipefail
@@ -16,10 +16,12 @@ sources[icd_mapper_tb]="rtl/icd_mapper.sv rtl/icd_rf_64x64.sv tb/macros/fakeregf
 sources[icd_canceller_tb]="rtl/icd_canceller.sv rtl/icd_canceller_tap.sv rtl/icd_canceller_echo.sv
   rtl/icd_booth_recoder.sv rtl/icd_compressor.sv rtl/icd_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv
   rtl/icd_tx_capture.sv rtl/icd_sram_256x32.sv tb/macros/fakeram7_256x32.sv"
+sources[icd_syndrome_tb]="rtl/icd_code_pkg.sv rtl/icd_decoder_pkg.sv rtl/icd_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv
+  rtl/icd_syndrome.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(icd_detector_tb icd_redetect_tb icd_mapper_tb icd_canceller_tb)
+  benches=(icd_detector_tb icd_redetect_tb icd_mapper_tb icd_canceller_tb icd_syndrome_tb)
 fi
 
 passed=0

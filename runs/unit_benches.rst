@@ -1,0 +1,56 @@
+Unit benches: the decoder in the simulator, and the syndrome unit
+===================================================================
+
+What changed
+------------
+
+- ``make decoder-unit`` (``tests/unit/decoder.mk``) runs the decoder's lint and its unit bench at
+  8, 4 and 2 lanes in Verilator and in the project simulator. Before, nothing included the file
+  and the simulator's command line that it calls was defined nowhere, so its simulator target
+  could not run. The simulator target now also fails on the simulator's own exit status, not only
+  on a missing ``BENCH PASS`` line.
+- ``tests/unit/icd_syndrome_tb.sv``, run by ``tests/unit/run.sh``: the syndrome unit at 8, 4 and
+  2 lanes side by side. The bench row-reduces the code's parity-check matrix over GF(2) and
+  solves for sign patterns with a given syndrome, then checks the unit's ``zero`` output after
+  one capture for: every one of the 255 nonzero syndromes that lie inside each group of eight
+  checks (16 groups, 4,080 captures), each of the 128 checks failing alone, 200 code words from
+  the null space, each with one sign error, 200 random patterns, and 200 code words whose
+  last-written columns take a random delta, so that their signs come from the sum of APP value and
+  delta. The matrix has full rank (128).
+- Both run in CI (``scripts/ci.sh`` steps ``unit`` and ``decoder-unit``).
+
+Runs (working tree of this change, Verilator 5.046 and the project simulator)
+------------------------------------------------------------------------------
+
+===========================================  ======================================================
+Run                                          Result
+===========================================  ======================================================
+``make decoder-unit`` (300 passes, seed 1)   lint clean; BENCH PASS at 8, 4 and 2 lanes in both
+                                             simulators; 4 min 0 s
+``tests/unit/run.sh`` (all five benches)     5 passed, 0 failed; 1 min 54 s
+``icd_syndrome_tb``                          PASS: rank 128, 5,008 captures, 128 single checks,
+                                             599 delta cases with a nonzero syndrome
+===========================================  ======================================================
+
+Seen to fail
+------------
+
+Each mutation was applied to a scratch copy of ``rtl/icd_syndrome.sv``; the committed RTL is
+unchanged.
+
+===============================================  =================================  ====================
+Mutation                                         Decoder bench, simulator,          Syndrome bench
+                                                 300 passes, 8/4/2 lanes
+===============================================  =================================  ====================
+``zero`` reads flags 0 to 14 only (group 15's    passes (survives)                  fails: 789 errors,
+eight checks left out of the zero test)                                             first on syndromes
+                                                                                    inside group 15
+The last-written columns take the APP sign and   fails: BENCH FAIL, 995 errors      fails, first on
+leave out the lane's delta                       (make stops with exit 2)           code words with
+                                                                                    last-column deltas
+===============================================  =================================  ====================
+
+The first mutation is a probe that the decoder's unit bench missed: a syndrome that is nonzero in
+group 15 alone arises from random decoding only rarely, since every column of the code meets
+three of the four layers. The syndrome bench now tests each such syndrome directly. The top-level
+bench and sign-off's mutant check were not run on this mutation.

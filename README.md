@@ -85,7 +85,7 @@ power and static IR drop at SS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks, the memory models' collision check, the flow through detailed routing and leakage recovery, equivalence of the routed netlist, the scan shift, the routed results, the feed points, the SLVT share, the floorplan check and the early sign-off on the placed layout, each own check with its bad case |
+| `make ci` | the test command: sign-off's function checks, the memory models' collision check, the unit benches, the flow through detailed routing and leakage recovery, equivalence of the routed netlist, the scan shift, the routed results, the feed points, the SLVT share, the floorplan check and the early sign-off on the placed layout, each own check with its bad case (the unit benches' failing cases are in runs/unit_benches.rst) |
 | `make flow` | synthesis, floorplan, macros, pins, grid, scan, placement, clock trees, repair, routing and leakage recovery |
 | `make final` | fill, GDS and the hand-off views (netlist, LEF, SPEF, Liberty per corner, SDC per mode) |
 | `make handoff` | gathers the hand-off views in `build/handoff` with a manifest: GDS, LEF, Liberty at the slow, typical and fast corners (each from a session of its own), netlist, SPEF, stand-alone SDCs of `func` and `shift` (the sign-off helper's reference registers written in) and the power reports of the full, partial and idle runs; each SDC must time exactly as the committed one (`make check_handoff_sdc`) |
@@ -99,7 +99,8 @@ power and static IR drop at SS.
 | `make power_breakdown` | the full and idle runs' power by clock gate, tree level, cell class and threshold |
 | `make feed_points`, `make check_feed_points` | writes, or compares, the feed points of sign-off's IR check (`signoff/feed_points.toml`) from the routed layout |
 | `tools/run_bench.sh` | the top-level bench in either simulator, and the four-state runs |
-| `tests/unit/run.sh` | unit benches of the pass-two datapath |
+| `tests/unit/run.sh` | unit benches of the pass-two datapath and of the syndrome unit (every syndrome that lies inside one group of eight checks, at 8, 4 and 2 lanes) |
+| `make decoder-unit` | the decoder's unit bench at 8, 4 and 2 lanes in Verilator and in the project simulator, and its lint |
 | `python3 model/make_code_table.py` | regenerates the code's shift table |
 
 Results go to `build/`, which may be a link to a cache folder. Each stage reruns only when the
