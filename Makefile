@@ -20,6 +20,9 @@ include tests/power/power.mk
 include tools/simulate.mk
 include tests/unit/decoder.mk
 
+# A bare make builds the layout, not the first target of an include
+.DEFAULT_GOAL := flow
+
 export TOP BLOCKS_PER_CYCLE PLATFORM_DIR SYNTH_THREADS
 export RTL_FILE_LIST := $(abspath $(RTL_FILE_LIST))
 export BUILD_DIR := $(abspath $(BUILD))
