@@ -75,3 +75,16 @@ against a target:
   and no effect.
 - The GDS writer stamps the time of writing into the library and each structure, so a rebuilt GDS
   matches the released one in content but not byte for byte.
+
+After release 1.0
+-----------------
+
+Later commits add tests and change no file that the layout is built from (RTL, constraints,
+layout scripts or the tools include), so the layout of record and every figure above stand:
+
+- The decoder's unit bench runs in the project simulator as well as in Verilator
+  (``make decoder-unit``), and a unit bench of the syndrome tests every syndrome that lies inside
+  one group of eight checks; both run in CI (``runs/unit_benches.rst``). The syndrome bench kills
+  a probe mutation (the zero test leaving out one group) that the decoder bench missed; the RTL
+  is unchanged.
+- A bare ``make`` builds the layout.
