@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Builds and runs the pass-two unit testbenches and the syndrome unit's bench in Verilator.
 # Usage: tests/unit/run.sh [bench ...]   (default: all benches)
-# BUILD_DIR sets the build folder (default build/passtwo under the repository).
+# UNIT_BUILD_DIR sets the build folder (default build/passtwo under the repository); the flow's
+# BUILD_DIR, which make exports, is not read.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/passtwo}
+build=${UNIT_BUILD_DIR:-$root/build/passtwo}
 seed=${SEED:-1}
 jobs=${JOBS:-4}
 
