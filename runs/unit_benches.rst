@@ -25,8 +25,11 @@ Runs (working tree of this change, Verilator 5.046 and the project simulator)
 ===========================================  ======================================================
 Run                                          Result
 ===========================================  ======================================================
-``make decoder-unit`` (300 passes, seed 1)   lint clean; BENCH PASS at 8, 4 and 2 lanes in both
-                                             simulators; 4 min 0 s
+``make decoder-unit`` (300 passes, seed 1)   lint passes at each lane count (-Wall; the one
+                                             report, bits 45 to 38 of the decoder store's read
+                                             data unused, is listed and does not fail, as the
+                                             target intends); BENCH PASS at 8, 4 and 2 lanes in
+                                             both simulators; 4 min 0 s
 ``tests/unit/run.sh`` (all five benches)     5 passed, 0 failed; 1 min 54 s
 ``icd_syndrome_tb``                          PASS: rank 128, 5,008 captures, 128 single checks,
                                              599 delta cases with a nonzero syndrome
@@ -38,17 +41,12 @@ Seen to fail
 Each mutation was applied to a scratch copy of ``rtl/icd_syndrome.sv``; the committed RTL is
 unchanged.
 
-===============================================  =================================  ====================
-Mutation                                         Decoder bench, simulator,          Syndrome bench
-                                                 300 passes, 8/4/2 lanes
-===============================================  =================================  ====================
-``zero`` reads flags 0 to 14 only (group 15's    passes (survives)                  fails: 789 errors,
-eight checks left out of the zero test)                                             first on syndromes
-                                                                                    inside group 15
-The last-written columns take the APP sign and   fails: BENCH FAIL, 995 errors      fails, first on
-leave out the lane's delta                       (make stops with exit 2)           code words with
-                                                                                    last-column deltas
-===============================================  =================================  ====================
+- ``zero`` reads flags 0 to 14 only, leaving group 15's eight checks out of the zero test: the
+  decoder bench in the simulator (300 passes at 8, 4 and 2 lanes) passes, so the mutation
+  survives it; the syndrome bench fails with 789 errors, the first on syndromes inside group 15.
+- The last-written columns take the APP sign and leave out the lane's delta: the decoder bench in
+  the simulator fails (BENCH FAIL, 995 errors; make stops with exit 2), and so does the syndrome
+  bench, first on code words with last-column deltas.
 
 The first mutation is a probe that the decoder's unit bench missed: a syndrome that is nonzero in
 group 15 alone arises from random decoding only rarely, since every column of the code meets
