@@ -8,38 +8,38 @@ layout figures are the flow's own, from its stage summaries, except the sign-off
 comes from sign-off's own extraction and timing. A dash marks a figure that the stage does not give. The trial placement ran on RTL
 that was not yet committed, and its area is that of the cells before the clock tree.
 
-==========================  =======  ===============  ========  ========  =========  ========  =====  ==========
-Run                         Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-==========================  =======  ===============  ========  ========  =========  ========  =====  ==========
-trial synthesis, C = 8      964682f  synthesis        -         -         -          -         -      24,882.8
-trial synthesis, C = 4      964682f  synthesis        -         -         -          -         -      21,230.7
-trial synthesis, C = 2      964682f  synthesis        -         -         -          -         -      19,430.9
-trial placement, C = 2      none     placement        +15.2     0         -          -         -      15,410
-macros turned               964682f  detailed route   -         -         -          -         7,171  -
-final, C = 2                9d5dc84  GDS              +12.2     0         +7.6       0         0      20,229.5
-sign-off, timing, layout    9d5dc84  GDS              +19.2     0         +3.5       -         0      20,230
-sign-off, whole, first      dd891aa  GDS              +19.2     0         +3.5       -         0      20,230
-final, grid at 5.4 um       32ebd23  GDS              +12.7     0         +5.7       0         0      20,310.9
-sign-off, whole, second     8910364  stopped          -         -         -          -         -      -
-final, leakage recovery     b5fe132  GDS              +10.0     0         +5.7       0         0      20,310.9
-sign-off, whole, third      b5fe132  stopped          -         -         -          -         -      -
-final, M7 0.864 um          5a39836  GDS              +10.0     0         +7.6       0         0      20,178.7
-sign-off, whole, fourth     5a39836  stopped          -         -         -          -         -      -
-final, M7 back to 0.544 um  1379bbd  GDS              +10.0     0         +5.7       0         0      20,310.9
-sign-off, whole, fifth      1379bbd  GDS              +10.6     0         +6.2       -         0      20,310.9
-sign-off, power, ir at SS   1379bbd  GDS              -         -         -          -         -      -
-final, M7 every 2.7 um      cb5c97c  GDS              +10.0     0         +7.1       0         0      20,212.8
-sign-off, whole, sixth      cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
-sign-off, whole, seventh    cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
-final, finer recovery       2e22668  GDS              +10.0     0         +7.1       0         0      20,212.8
-sign-off, four groups       2e22668  GDS              +6.4      0         +5.1       -         -      20,212.8
-sign-off, function          985a3da  gate level       -         -         -          -         -      -
-sign-off, bench, gatesim    none     gate level       -         -         -          -         -      -
-make signoff, clean clone   18cadf6  GDS              +6.4      0         +5.1       0         0      20,212.8
-sign-off, release, --record 18cadf6  stopped          -         -         -          -         -      -
-sign-off, record            18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
-sign-off, release           18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
-==========================  =======  ===============  ========  ========  =========  ========  =====  ==========
+============================  =======  ===============  ========  ========  =========  ========  =====  ==========
+Run                           Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+============================  =======  ===============  ========  ========  =========  ========  =====  ==========
+trial synthesis, C = 8        964682f  synthesis        -         -         -          -         -      24,882.8
+trial synthesis, C = 4        964682f  synthesis        -         -         -          -         -      21,230.7
+trial synthesis, C = 2        964682f  synthesis        -         -         -          -         -      19,430.9
+trial placement, C = 2        none     placement        +15.2     0         -          -         -      15,410
+macros turned                 964682f  detailed route   -         -         -          -         7,171  -
+final, C = 2                  9d5dc84  GDS              +12.2     0         +7.6       0         0      20,229.5
+sign-off, timing, layout      9d5dc84  GDS              +19.2     0         +3.5       -         0      20,230
+sign-off, whole, first        dd891aa  GDS              +19.2     0         +3.5       -         0      20,230
+final, grid at 5.4 um         32ebd23  GDS              +12.7     0         +5.7       0         0      20,310.9
+sign-off, whole, second       8910364  stopped          -         -         -          -         -      -
+final, leakage recovery       b5fe132  GDS              +10.0     0         +5.7       0         0      20,310.9
+sign-off, whole, third        b5fe132  stopped          -         -         -          -         -      -
+final, M7 0.864 um            5a39836  GDS              +10.0     0         +7.6       0         0      20,178.7
+sign-off, whole, fourth       5a39836  stopped          -         -         -          -         -      -
+final, M7 back to 0.544 um    1379bbd  GDS              +10.0     0         +5.7       0         0      20,310.9
+sign-off, whole, fifth        1379bbd  GDS              +10.6     0         +6.2       -         0      20,310.9
+sign-off, power, ir at SS     1379bbd  GDS              -         -         -          -         -      -
+final, M7 every 2.7 um        cb5c97c  GDS              +10.0     0         +7.1       0         0      20,212.8
+sign-off, whole, sixth        cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
+sign-off, whole, seventh      cb5c97c  GDS              +13.6     0         +5.5       -         0      20,212.8
+final, finer recovery         2e22668  GDS              +10.0     0         +7.1       0         0      20,212.8
+sign-off, four groups         2e22668  GDS              +6.4      0         +5.1       -         -      20,212.8
+sign-off, function            985a3da  gate level       -         -         -          -         -      -
+sign-off, bench, gatesim      none     gate level       -         -         -          -         -      -
+make signoff, clean clone     18cadf6  GDS              +6.4      0         +5.1       0         0      20,212.8
+sign-off, release, --record   18cadf6  stopped          -         -         -          -         -      -
+sign-off, record              18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
+sign-off, release             18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
+============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
 global-route log, which shows 1 edge only after the second of its three extra iterations.
