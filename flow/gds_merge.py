@@ -58,5 +58,8 @@ if empty:
     print(f"Cells without a layout: {', '.join(empty)}")
     sys.exit(1)
 
-layout.write(arguments.gds_file)
+# No time stamps, so that the same DEF gives the same GDS byte for byte
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments.gds_file, save_options)
 print(f"Wrote {arguments.gds_file}: {len(placed)} cell masters under {top.name}")

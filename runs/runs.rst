@@ -63,6 +63,7 @@ Records:
 - ``handoff_reading.rst``: the hand-off views read back as a user would
 - ``signoff_2e22668.rst``: sign-off on the layout with the finer leakage recovery, the memory
   collision check's first gate-level runs, and ``make signoff`` from a clean checkout
+- ``gds_without_stamps.rst``: the GDS written without time stamps, compared with the stamped one
 - ``unit_benches.rst``: the decoder's unit bench in the simulator, the syndrome unit's bench and
   the mutations that each was seen to fail on
 
