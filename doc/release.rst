@@ -6,8 +6,8 @@ Release 1.0 is commit 18cadf6. Its layout is the one that ``make final`` first b
 commit rebuilds it byte for byte but for the GDS's date stamps: the synthesized netlist, the routed
 and final DEF, the final netlist, SPEF, LEF, Liberty views and power reports have the same SHA-256
 as the build of 2e22668, and the two GDS files differ only in the dates of the library and its
-structures. The RTL is that of the freeze at 2372453. Commits after the release change only the
-README, the documents and the run records.
+structures. The RTL is that of the freeze at 2372453. Commits after the release are listed under
+"After release 1.0".
 
 What was run
 ------------
@@ -73,14 +73,16 @@ against a target:
   (section Timing views).
 - During core reset the AXI port still completes accesses to ``clk``-domain registers, with SLVERR
   and no effect.
-- The GDS writer stamps the time of writing into the library and each structure, so a rebuilt GDS
-  matches the released one in content but not byte for byte.
+- Release 1.0's GDS writer stamps the time of writing into the library and each structure, so a
+  GDS rebuilt at the release commit matches the released one in content but not byte for byte.
+  Later commits write no stamps (see below).
 
 After release 1.0
 -----------------
 
-Later commits add tests and change no file that the layout is built from (RTL, constraints,
-layout scripts or the tools include), so the layout of record and every figure above stand:
+Later commits add tests and drop the GDS's time stamps. No file that the placed and routed layout
+is built from changes (RTL, constraints, layout scripts or the tools include), so the layout of
+record and every figure above stand:
 
 - The decoder's unit bench runs in the project simulator as well as in Verilator
   (``make decoder-unit``), and a unit bench of the syndrome tests every syndrome that lies inside
@@ -88,3 +90,5 @@ layout scripts or the tools include), so the layout of record and every figure a
   a probe mutation (the zero test leaving out one group) that the decoder bench missed; the RTL
   is unchanged.
 - A bare ``make`` builds the layout.
+- The GDS is written without time stamps, so a rebuild repeats it byte for byte; its geometry
+  equals the released GDS's (``runs/gds_without_stamps.rst``). No sign-off run was made on it.

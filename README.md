@@ -28,7 +28,8 @@ change needs a reason from a report, a review or a failing test.
 
 The layout of record is that of `make final` at commit 2e22668 (the finer leakage recovery on
 the routed layout of cb5c97c), which the release commit 18cadf6 rebuilds from a clean checkout,
-byte for byte but for the GDS's date stamps. Sign-off figures come from the whole `signoff` run
+byte for byte but for the GDS's date stamps (later commits write the GDS without stamps, and
+it then repeats too; [runs/gds_without_stamps.rst](runs/gds_without_stamps.rst)). Sign-off figures come from the whole `signoff` run
 of `make signoff` on the release commit and the `--record` and `--release` runs after it
 ([runs/signoff_2e22668.rst](runs/signoff_2e22668.rst)); flow, clock, SLVT and power figures from
 the project's own checks in the same `make signoff`. Corners: slow (SS, 0.63 V, 100 C), typical
