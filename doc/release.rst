@@ -91,4 +91,5 @@ record and every figure above stand:
   is unchanged.
 - A bare ``make`` builds the layout.
 - The GDS is written without time stamps, so a rebuild repeats it byte for byte; its geometry
-  equals the released GDS's (``runs/gds_without_stamps.rst``). No sign-off run was made on it.
+  equals the released GDS's, and sign-off's drc and lvs checks pass on it
+  (``runs/gds_without_stamps.rst``); the whole sign-off was not rerun on it.

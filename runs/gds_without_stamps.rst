@@ -20,5 +20,12 @@ of record (08ad6c89...)                   (``LayoutDiff``) finds the two equal i
                                           shapes, texts and properties, with 276 cells each
 ========================================  ==================================================
 
-The geometry is unchanged, so the sign-off figures on the layout of record stand. No sign-off
-run was made on the GDS without stamps.
+The geometry is unchanged, so the sign-off figures on the layout of record stand. Sign-off's
+two GDS checks ran on the GDS without stamps (``signoff run --only drc,lvs -j 8``, own output
+folder, 11 min 26 s; the other checks were not run on it)::
+
+  PASS  lvs          7 of 7 items passed, 295 s
+  PASS  drc          3 of 3 items passed, 683 s
+          note: the deck ran on 85 of the die's 425 windows; --seed draws others
+          note: 78545 markers lie in 12 rules that stock blocks break too, and are not judged
+  SIGNOFF PARTIAL openbill_icd (not signed off): 2 passed; not run: lock, design, bench, ...
