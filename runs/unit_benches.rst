@@ -10,13 +10,14 @@ What changed
   could not run. The simulator target now also fails on the simulator's own exit status, not only
   on a missing ``BENCH PASS`` line.
 - ``tests/unit/icd_syndrome_tb.sv``, run by ``tests/unit/run.sh``: the syndrome unit at 8, 4 and
-  2 lanes side by side. The bench row-reduces the code's parity-check matrix over GF(2) and
-  solves for sign patterns with a given syndrome, then checks the unit's ``zero`` output after
-  one capture for: every one of the 255 nonzero syndromes that lie inside each group of eight
-  checks (16 groups, 4,080 captures), each of the 128 checks failing alone, 200 code words from
-  the null space, each with one sign error, 200 random patterns, and 200 code words whose
-  last-written columns take a random delta, so that their signs come from the sum of APP value and
-  delta. The matrix has full rank (128).
+  2 lanes side by side. With the code's model that it shares with the decoder's bench
+  (``tests/unit/icd_code_model_pkg.sv``: check equations, the inverse of the parity part over
+  GF(2), syndromes, code words), the bench builds sign patterns with a given syndrome and checks
+  the unit's ``zero`` output after one capture for: every one of the 255 nonzero syndromes that
+  lie inside each group of eight checks (16 groups, 4,080 captures), each of the 128 checks
+  failing alone, 200 code words, each with one sign error, 200 random patterns, and 200 code
+  words whose last-written columns take a random delta, so that their signs come from the sum of
+  APP value and delta.
 - Both run in CI (``scripts/ci.sh`` steps ``unit`` and ``decoder-unit``).
 
 Runs (working tree of this change, Verilator 5.046 and the project simulator)
@@ -31,15 +32,17 @@ Run                                          Result
                                              target intends); BENCH PASS at 8, 4 and 2 lanes in
                                              both simulators; 4 min 0 s
 ``tests/unit/run.sh`` (all five benches)     5 passed, 0 failed; 1 min 54 s
-``icd_syndrome_tb``                          PASS: rank 128, 5,008 captures, 128 single checks,
-                                             599 delta cases with a nonzero syndrome
+``icd_syndrome_tb``                          PASS: 5,008 captures, 599 delta cases with a
+                                             nonzero syndrome
 ===========================================  ======================================================
 
 Seen to fail
 ------------
 
 Each mutation was applied to a scratch copy of ``rtl/icd_syndrome.sv``; the committed RTL is
-unchanged.
+unchanged. The syndrome bench was run on both again once it took the shared code model, with the
+same outcome (789 errors on the first; 599 on the second), and the decoder bench's six runs
+printed the same counts as before the move.
 
 - ``zero`` reads flags 0 to 14 only, leaving group 15's eight checks out of the zero test: the
   decoder bench in the simulator (300 passes at 8, 4 and 2 lanes) passes, so the mutation

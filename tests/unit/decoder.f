@@ -14,4 +14,5 @@ rtl/icd_decoder_store.sv
 rtl/icd_syndrome.sv
 rtl/icd_layer_scheduler.sv
 rtl/icd_decoder.sv
+tests/unit/icd_code_model_pkg.sv
 tests/unit/icd_decoder_tb.sv

@@ -1,11 +1,12 @@
 // Syndrome unit at 8, 4 and 2 lanes against the check equations of the code.
-// The bench row-reduces the parity-check matrix over GF(2) and builds, for each group of
-// eight checks, every sign pattern whose syndrome lies inside that group alone, so that a
-// flag left out of the zero test is seen; then every single check that the code can violate
-// alone, code words (zero syndrome) from the null space, random patterns, and patterns whose
-// last-written columns change sign through the lane's delta.
+// With the code's model (icd_code_model_pkg), the bench builds for each group of eight checks
+// every sign pattern whose syndrome lies inside that group alone, so that a flag left out of
+// the zero test is seen; then every single check failing alone, code words, random patterns,
+// and code words whose last-written columns change sign through the lane's delta.
 `timescale 1ns / 1ps
 module icd_syndrome_tb;
+
+  import icd_code_model_pkg::*;
 
   localparam int BITS = 1024;
   localparam int CHECKS = 128;
@@ -34,95 +35,8 @@ module icd_syndrome_tb;
   initial clk = 1'b0;
   always #1 clk = ~clk;
 
-  // Parity-check matrix: check 32*layer+c holds bit 32*column+row of every column that the
-  // layer connects, with row = (c + shift) mod 32
-  logic [BITS-1:0]   h [CHECKS];
-  // Row reduction: r = t * h, in reduced echelon form with pivot column pivot[i] for i < rank
-  logic [BITS-1:0]   r [CHECKS];
-  logic [CHECKS-1:0] t [CHECKS];
-  int                pivot [CHECKS];
-  int                rank;
-  int                errors;
-  int                captures;
-
-  task automatic build_matrix();
-    for (int layer = 0; layer < 4; layer++) begin
-      for (int c = 0; c < 32; c++) begin
-        h[32*layer+c] = '0;
-        for (int column = 0; column < 32; column++) begin
-          if (icd_code_pkg::SHIFT[layer][column] >= 0) begin
-            h[32*layer+c][32*column + (c + icd_code_pkg::SHIFT[layer][column]) % 32] = 1'b1;
-          end
-        end
-      end
-    end
-  endtask
-
-  task automatic reduce();
-    logic [BITS-1:0]   swap_r;
-    logic [CHECKS-1:0] swap_t;
-    int                found;
-    for (int i = 0; i < CHECKS; i++) begin
-      r[i] = h[i];
-      t[i] = '0;
-      t[i][i] = 1'b1;
-    end
-    rank = 0;
-    for (int column = 0; column < BITS && rank < CHECKS; column++) begin
-      found = -1;
-      for (int i = rank; i < CHECKS; i++) begin
-        if (found < 0 && r[i][column]) found = i;
-      end
-      if (found >= 0) begin
-        swap_r = r[rank]; r[rank] = r[found]; r[found] = swap_r;
-        swap_t = t[rank]; t[rank] = t[found]; t[found] = swap_t;
-        for (int i = 0; i < CHECKS; i++) begin
-          if (i != rank && r[i][column]) begin
-            r[i] ^= r[rank];
-            t[i] ^= t[rank];
-          end
-        end
-        pivot[rank] = column;
-        rank++;
-      end
-    end
-  endtask
-
-  function automatic logic [CHECKS-1:0] syndrome_of(input logic [BITS-1:0] signs);
-    logic [CHECKS-1:0] s;
-    for (int k = 0; k < CHECKS; k++) s[k] = ^(h[k] & signs);
-    return s;
-  endfunction
-
-  // A sign pattern with the given syndrome; returns 0 where the code allows none
-  function automatic bit solve_syndrome(input logic [CHECKS-1:0] s, output logic [BITS-1:0] signs);
-    logic [CHECKS-1:0] y;
-    for (int i = 0; i < CHECKS; i++) y[i] = ^(t[i] & s);
-    signs = '0;
-    for (int i = rank; i < CHECKS; i++) begin
-      if (y[i]) return 0;
-    end
-    for (int i = 0; i < rank; i++) signs[pivot[i]] = y[i];
-    return 1;
-  endfunction
-
-  // A code word: a random sum of null-space vectors, one for each free column
-  function automatic logic [BITS-1:0] code_word();
-    logic [BITS-1:0] word;
-    logic [BITS-1:0] pivots;
-    word = '0;
-    pivots = '0;
-    for (int i = 0; i < rank; i++) pivots[pivot[i]] = 1'b1;
-    for (int column = 0; column < BITS; column++) begin
-      if (!pivots[column] && $urandom_range(1) == 1) begin
-        word[column] = 1'b1;
-        for (int i = 0; i < rank; i++) begin
-          if (r[i][column]) word[pivot[i]] ^= 1'b1;
-        end
-      end
-    end
-    return word;
-  endfunction
+  int errors;
+  int captures;
 
   // Whether a lane count takes column's signs from the sum of APP and delta
   function automatic bit written_last(input int lanes, input int column);
@@ -171,8 +85,6 @@ module icd_syndrome_tb;
     logic [BITS-1:0]   seen;
     logic [CHECKS-1:0] s;
     logic [CHECKS-1:0] want [3];
-    int                group_patterns [16];
-    int                single_checks;
     int                delta_flips;
     int                column;
     int                row;
@@ -182,8 +94,9 @@ module icd_syndrome_tb;
 
     errors = 0;
     captures = 0;
-    build_matrix();
-    reduce();
+    if (!build_encoder()) begin
+      errors++;
+    end
 
     rst = 1'b1;
     capture = 1'b0;
@@ -198,39 +111,28 @@ module icd_syndrome_tb;
 
     // Every syndrome that lies inside one group of eight checks
     for (int group = 0; group < 16; group++) begin
-      group_patterns[group] = 0;
       for (int mask = 1; mask < 256; mask++) begin
         s = '0;
         s[8*group +: 8] = 8'(mask);
-        if (solve_syndrome(s, signs)) begin
-          if (syndrome_of(signs) != s) begin
-            errors++;
-            $display("ERROR: bench solver gives a wrong pattern for syndrome %h", s);
-          end
-          check_signs($sformatf("syndrome inside group %0d", group), signs);
-          group_patterns[group]++;
+        signs = add_parity('0, s);
+        if (syndrome_of(signs) != s) begin
+          errors++;
+          $display("ERROR: bench encoder gives a wrong pattern for syndrome %h", s);
         end
-      end
-      if (group_patterns[group] == 0) begin
-        errors++;
-        $display("ERROR: no pattern found whose syndrome lies inside group %0d", group);
+        check_signs($sformatf("syndrome inside group %0d", group), signs);
       end
     end
 
-    // Every check that the code lets fail alone
-    single_checks = 0;
+    // Every check alone
     for (int k = 0; k < CHECKS; k++) begin
       s = '0;
       s[k] = 1'b1;
-      if (solve_syndrome(s, signs)) begin
-        check_signs($sformatf("check %0d alone", k), signs);
-        single_checks++;
-      end
+      check_signs($sformatf("check %0d alone", k), add_parity('0, s));
     end
 
     // Code words, single sign errors on code words, and random patterns
     for (int i = 0; i < 200; i++) begin
-      signs = code_word();
+      signs = random_codeword();
       check_signs("code word", signs);
       signs[$urandom_range(BITS - 1)] ^= 1'b1;
       check_signs("code word with one sign error", signs);
@@ -243,7 +145,7 @@ module icd_syndrome_tb;
     // APP value alone sees a different syndrome
     delta_flips = 0;
     for (int i = 0; i < 200; i++) begin
-      signs = code_word();
+      signs = random_codeword();
       drive_signs(signs);
       for (int n = 0; n < 3; n++) begin
         seen = signs;
@@ -268,12 +170,8 @@ module icd_syndrome_tb;
       check("code word with last-column deltas", want);
     end
 
-    for (int group = 0; group < 16; group++) begin
-      $display("group %0d: %0d syndromes inside it", group, group_patterns[group]);
-    end
     if (errors == 0) begin
-      $display("PASS icd_syndrome_tb: rank %0d, %0d captures, %0d single checks, %0d delta cases with a nonzero syndrome",
-               rank, captures, single_checks, delta_flips);
+      $display("PASS icd_syndrome_tb: %0d captures, %0d delta cases with a nonzero syndrome", captures, delta_flips);
     end else begin
       $fatal(1, "FAIL icd_syndrome_tb: %0d errors in %0d captures", errors, captures);
     end

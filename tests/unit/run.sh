@@ -17,7 +17,7 @@ sources[icd_mapper_tb]="rtl/icd_mapper.sv rtl/icd_rf_64x64.sv tb/macros/fakeregf
 sources[icd_canceller_tb]="rtl/icd_canceller.sv rtl/icd_canceller_tap.sv rtl/icd_canceller_echo.sv
   rtl/icd_booth_recoder.sv rtl/icd_compressor.sv rtl/icd_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv
   rtl/icd_tx_capture.sv rtl/icd_sram_256x32.sv tb/macros/fakeram7_256x32.sv"
-sources[icd_syndrome_tb]="rtl/icd_code_pkg.sv rtl/icd_decoder_pkg.sv rtl/icd_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv
+sources[icd_syndrome_tb]="rtl/icd_code_pkg.sv rtl/icd_decoder_pkg.sv tests/unit/icd_code_model_pkg.sv rtl/icd_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv
   rtl/icd_syndrome.sv"
 
 benches=("$@")
