@@ -32,7 +32,7 @@ Run                                          Result
                                              target intends); BENCH PASS at 8, 4 and 2 lanes in
                                              both simulators; 4 min 0 s
 ``tests/unit/run.sh`` (all five benches)     5 passed, 0 failed; 1 min 54 s
-``icd_syndrome_tb``                          PASS: 5,008 captures, 599 delta cases with a
+``icd_syndrome_tb``                          PASS: 5,008 captures, 600 delta cases with a
                                              nonzero syndrome
 ===========================================  ======================================================
 
@@ -41,7 +41,7 @@ Seen to fail
 
 Each mutation was applied to a scratch copy of ``rtl/icd_syndrome.sv``; the committed RTL is
 unchanged. The syndrome bench was run on both again once it took the shared code model, with the
-same outcome (789 errors on the first; 599 on the second), and the decoder bench's six runs
+same outcome (789 errors on the first; 600 on the second), and the decoder bench's six runs
 printed the same counts as before the move.
 
 - ``zero`` reads flags 0 to 14 only, leaving group 15's eight checks out of the zero test: the

@@ -76,7 +76,9 @@ module icd_syndrome_tb;
   task automatic check_signs(input string what, input logic [BITS-1:0] signs);
     logic [CHECKS-1:0] want [3];
     drive_signs(signs);
-    for (int n = 0; n < 3; n++) want[n] = syndrome_of(signs);
+    want[0] = syndrome_of(signs);
+    want[1] = want[0];
+    want[2] = want[0];
     check(what, want);
   endtask
 
@@ -86,8 +88,8 @@ module icd_syndrome_tb;
     logic [CHECKS-1:0] s;
     logic [CHECKS-1:0] want [3];
     int                delta_flips;
-    int                column;
     int                row;
+    int                flip;
     int                lane;
     logic signed [8:0] sum_value;
     logic signed [5:0] delta_value;
@@ -134,7 +136,8 @@ module icd_syndrome_tb;
     for (int i = 0; i < 200; i++) begin
       signs = random_codeword();
       check_signs("code word", signs);
-      signs[$urandom_range(BITS - 1)] ^= 1'b1;
+      flip = $urandom_range(BITS - 1);
+      signs[flip] ^= 1'b1;
       check_signs("code word with one sign error", signs);
       for (int w = 0; w < BITS / 32; w++) signs[32*w +: 32] = $urandom;
       check_signs("random pattern", signs);
