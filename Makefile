@@ -321,6 +321,21 @@ expect_failure = if $(1); then echo "$(2) passed a bad case"; exit 1; else echo 
 check_flow_results_bad:
 	@$(call expect_failure,python3 scripts/check_flow_results.py tests/cases/routed_with_markers.rpt,check_flow_results)
 
+# Release 1.1's own targets: routed cells, idle ratio and full-load power at SS
+.PHONY: check_release check_release_bad
+check_release: check_power
+	python3 scripts/check_release.py $(BUILD)/14_recover_power.def $(REPORTS)/power_summary.rpt
+
+# The check must fail by the idle ratio on release 1.0's power summary
+check_release_bad: $(BUILD)/14_recover_power.odb
+	@python3 scripts/check_release.py $(BUILD)/14_recover_power.def tests/cases/power_summary_release_1_0.rpt \
+	  > $(BUILD)/check_release_bad.out; status=$$?; cat $(BUILD)/check_release_bad.out; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL idle_ratio' $(BUILD)/check_release_bad.out; then \
+	  echo "check_release failed on release 1.0's summary, as it must"; \
+	else \
+	  echo "check_release did not fail by the idle ratio on release 1.0's summary"; exit 1; \
+	fi
+
 # SLVT share of the routed cells
 .PHONY: check_slvt check_slvt_bad
 check_slvt: $(BUILD)/14_recover_power.odb
@@ -437,7 +452,7 @@ check_memory_models_bad:
 # the failures listed at the end. Only SIGNOFF PASS passes the run. The sign-off configuration
 # reads the layout from build/flow, so BUILD keeps its default here.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CHECKS := handoff check_clocks check_slvt check_power check_scan check_xstate \
+SIGNOFF_CHECKS := handoff check_clocks check_slvt check_power check_release check_scan check_xstate \
   check_memory_models check_equivalence check_floorplan check_feed_points
 
 .PHONY: signoff signoff_run

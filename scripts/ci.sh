@@ -63,6 +63,7 @@ step feed-points make check_feed_points
 step feed-points-bad make check_feed_points_bad
 step slvt make check_slvt
 step slvt-bad make check_slvt_bad
+step release-bad make check_release_bad
 step floorplan-check make check_floorplan
 step floorplan-check-bad make check_floorplan_bad
 step early signoff_early build/flow/8_detail_place.def

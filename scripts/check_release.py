@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Release 1.1's own targets: routed cells, idle ratio and full-load power at SS.
+
+These targets are the project's, set for the area and power recovery of release 1.1, and
+stand beside the specification's limits, which check_power and sign-off judge. The routed
+cells are counted as check_slvt counts them (taps, fill, decaps and macros left out); the
+power figures come from the summary that check_power writes.
+"""
+import argparse
+import re
+import sys
+
+MAX_ROUTED_CELLS = 118000
+MAX_IDLE_RATIO = 0.10
+# Release 1.0's full-load standard-cell power at SS, which release 1.1 may not exceed
+MAX_FULL_MW = 36.566
+JUDGED_CORNER = "slow"
+
+
+def routed_cells(path):
+    count = 0
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                return count
+            match = re.match(r"\s*-\s+\S+\s+(\S+)", line) if in_components else None
+            if not match:
+                continue
+            cell = match.group(1)
+            if "TAP" in cell or "FILL" in cell or "DECAP" in cell:
+                continue
+            if re.search(r"_ASAP7_75t_(SL|L|R)$", cell):
+                count += 1
+    raise ValueError(f"{path}: no complete COMPONENTS section")
+
+
+def summary_totals(path):
+    totals = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 10 and parts[0] in ("full", "partial", "idle") and parts[4] == JUDGED_CORNER:
+                totals[parts[0]] = float(parts[8])
+    for load in ("full", "idle"):
+        if load not in totals:
+            raise ValueError(f"{path}: no {load} row at the {JUDGED_CORNER} corner")
+    return totals
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file", help="routed DEF")
+    parser.add_argument("summary", help="power summary written by check_power")
+    args = parser.parse_args()
+
+    try:
+        cells = routed_cells(args.def_file)
+        totals = summary_totals(args.summary)
+    except (OSError, ValueError) as error:
+        print(f"check_release: FAIL {error}")
+        return 1
+
+    ratio = totals["idle"] / totals["full"]
+    results = [
+        (cells <= MAX_ROUTED_CELLS, f"routed_cells {cells} limit {MAX_ROUTED_CELLS}"),
+        (ratio <= MAX_IDLE_RATIO, f"idle_ratio {JUDGED_CORNER} {ratio * 100:.2f}% limit {MAX_IDLE_RATIO * 100:.0f}%"),
+        (totals["full"] <= MAX_FULL_MW, f"full_load {JUDGED_CORNER} {totals['full']:.3f} mW limit {MAX_FULL_MW:.3f} mW"),
+    ]
+    for passed, text in results:
+        print(f"{'PASS' if passed else 'FAIL'} {text}")
+    return 0 if all(passed for passed, _ in results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
