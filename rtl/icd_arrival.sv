@@ -1,12 +1,13 @@
-// Front-end arrival. The port registers and a two-pair holding stage run on the
-// ungated clock, so the first pair after idle waits there while the arrival gate
-// opens. Behind the gate we count pairs from the marker, apply the framing rules,
+// Front-end arrival. The port registers and the holding stage's valid and marker
+// bits run on the ungated clock, so the first pair after idle waits in the holding
+// stage while the arrival gate opens. Behind the gate we count pairs from the marker, apply the framing rules,
 // detect the equalized samples and write the LLRs and FFE-only samples into the
 // codeword's slots, then hand the scheduler a record of the finished codeword.
 module icd_arrival (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic [11:0]  cycle_count,
   input  logic         enable,
 
@@ -16,6 +17,9 @@ module icd_arrival (
   input  logic [15:0]  fe_ffe,
 
   output logic         clock_request,
+  output logic         record_warning,
+  output logic [3:0]   llr_write_request,
+  output logic         ffe_write_request,
 
   output logic [3:0]   llr_write_enable,
   output logic [5:0]   llr_write_address,
@@ -48,6 +52,7 @@ module icd_arrival (
   logic         hold_first_start;
   logic [15:0]  hold_first_eq;
   logic [15:0]  hold_first_ffe;
+  logic         hold_clk;
   logic         hold_second_valid;
   logic         hold_second_start;
   logic [15:0]  hold_second_eq;
@@ -104,21 +109,37 @@ module icd_arrival (
     if (rst) begin
       hold_first_valid <= 1'b0;
       hold_first_start <= 1'b0;
-      hold_first_eq <= '0;
-      hold_first_ffe <= '0;
       hold_second_valid <= 1'b0;
       hold_second_start <= 1'b0;
-      hold_second_eq <= '0;
-      hold_second_ffe <= '0;
     end else begin
       hold_first_valid <= port_valid;
       hold_first_start <= port_valid && port_start;
+      hold_second_valid <= hold_first_valid;
+      hold_second_start <= hold_first_start;
+    end
+  end
+
+  // The holding data gate takes the valid bits straight from their registers, with no
+  // enable register. The marker pair after idle reaches the port registers at one edge
+  // and must move on at the next, which a registered enable would miss by one edge.
+  icd_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (port_valid || hold_first_valid || rst),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (rst) begin
+      hold_first_eq <= '0;
+      hold_first_ffe <= '0;
+      hold_second_eq <= '0;
+      hold_second_ffe <= '0;
+    end else begin
       if (port_valid) begin
         hold_first_eq <= port_eq;
         hold_first_ffe <= port_ffe;
       end
-      hold_second_valid <= hold_first_valid;
-      hold_second_start <= hold_first_start;
       if (hold_first_valid) begin
         hold_second_eq <= hold_first_eq;
         hold_second_ffe <= hold_first_ffe;
@@ -226,7 +247,12 @@ module icd_arrival (
     end
   end
 
-  // Channel LLR writes, one macro for every two pairs
+  // Channel LLR writes, one macro for every two pairs. The write requests are the next
+  // write enables, which open the store's clock gate a cycle ahead.
+  for (genvar m = 0; m < 4; m++) begin : g_llr_request
+    assign llr_write_request[m] = store_pair && store_index[0] && (store_index[2:1] == 2'(m));
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       llr_even <= '0;
@@ -234,12 +260,11 @@ module icd_arrival (
       llr_write_address <= '0;
       llr_write_data <= '0;
     end else begin
-      llr_write_enable <= '0;
       if (store_pair && !store_index[0]) begin
         llr_even <= pair_llr;
       end
+      llr_write_enable <= llr_write_request;
       if (store_pair && store_index[0]) begin
-        llr_write_enable[store_index[2:1]] <= 1'b1;
         llr_write_address <= {store_llr_slot, store_index[7:3]};
         llr_write_data <= {pair_llr, llr_even};
       end
@@ -247,6 +272,8 @@ module icd_arrival (
   end
 
   // FFE history writes, a block column in the next phase 4
+  assign ffe_write_request = (ffe_pending || ffe_complete) && (cycle_count[2:0] == 3'd3);
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       ffe_column <= '0;
@@ -264,7 +291,7 @@ module icd_arrival (
         ffe_write_address <= {store_ffe_slot, store_index[7:3]};
         ffe_write_data <= {hold_second_ffe, ffe_column};
       end
-      ffe_write_enable <= (ffe_pending || ffe_complete) && (cycle_count[2:0] == 3'd3);
+      ffe_write_enable <= ffe_write_request;
       if (ffe_complete) begin
         ffe_pending <= 1'b1;
       end else if (ffe_write_enable) begin
@@ -281,6 +308,9 @@ module icd_arrival (
       record_valid <= last_pair;
     end
   end
+
+  // The control registers take the record one edge after it is set
+  assign record_warning = last_pair;
 
   assign record_llr_slot = llr_slot;
   assign record_ffe_slot = ffe_slot;

@@ -8,7 +8,7 @@ module icd_axi_regs #(
 ) (
   input  logic         axi_clk,
   input  logic         axi_rst,
-  input  logic         clk,
+  input  logic         control_clk,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -30,6 +30,7 @@ module icd_axi_regs #(
   output logic [31:0]  s_axi_rdata,
   output logic [1:0]   s_axi_rresp,
 
+  output logic         ctrl_clock_request,
   output logic         ctrl_enable,
   output logic         ctrl_pass_two_enable,
   output logic         commit_request,
@@ -219,20 +220,24 @@ module icd_axi_regs #(
 
   assign commit_request = commit_pending;
 
-  // CTRL write strobe; it lasts one axi_clk cycle, so CTRL loads on two clk edges
+  // CTRL write strobe; it lasts one axi_clk cycle, so CTRL loads the same value on up to
+  // two clk edges. CTRL sits behind the control clock gate, which the strobe's own input
+  // opens a cycle ahead of the first of them.
+  assign ctrl_clock_request = write_now && (aw_word == CTRL_WORD) && !write_error && w_strobe[0];
+
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       ctrl_strobe <= 1'b0;
       ctrl_data <= 2'b11;
     end else begin
-      ctrl_strobe <= write_now && (aw_word == CTRL_WORD) && !write_error && w_strobe[0];
+      ctrl_strobe <= ctrl_clock_request;
       if (write_now) begin
         ctrl_data <= w_data[1:0];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       ctrl_enable <= 1'b1;
       ctrl_pass_two_enable <= 1'b1;

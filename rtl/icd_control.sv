@@ -23,8 +23,15 @@ module icd_control #(
   output logic         canceller_clk,
   output logic         redetect_clk,
   output logic         output_clk,
+  output logic         control_clk,
+  output logic [3:0]   llr_store_clk,
+  output logic [1:0]   ffe_store_clk,
   input  logic         arrival_clock_request,
   input  logic         output_clock_request,
+  input  logic         record_warning,
+  input  logic         ctrl_clock_request,
+  input  logic [3:0]   llr_write_request,
+  input  logic         arrival_ffe_write_request,
 
   input  logic         pass_two_enable,
   input  logic         commit_request,
@@ -188,6 +195,12 @@ module icd_control #(
   logic         canceller_request;
   logic         redetect_request;
   logic         output_request;
+  logic         control_enable;
+  logic         control_request;
+  logic [3:0]   llr_store_enable;
+  logic         llr_read_request;
+  logic         ffe_store_enable;
+  logic         ffe_read_request;
 
   // Reset synchronizers
   icd_reset_sync u_core_reset_sync (
@@ -219,7 +232,7 @@ module icd_control #(
   assign frame_phase = cycle_count[2:0];
 
   // Codeword table
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       for (int i = 0; i < 4; i++) begin
         entry_llr_slot[i] <= 1'b0;
@@ -251,7 +264,7 @@ module icd_control #(
   end
 
   // Queue pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       arrival_pointer <= '0;
       pass_one_pointer <= '0;
@@ -299,7 +312,7 @@ module icd_control #(
                           && (entry_cancelled[pass_two_head]
                               || (oldest_run_valid && (oldest_run == pass_two_head) && (columns_written >= LOAD_LEAD_COLUMNS)));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       pass_one_ready <= 1'b0;
       pass_two_ready <= 1'b0;
@@ -317,7 +330,7 @@ module icd_control #(
   assign launch_pass_two = launch_window && !pass_one_ready && pass_two_ready;
 
   // Decoder job state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       decoder_state <= IDLE;
       job_pass_two <= 1'b0;
@@ -348,7 +361,7 @@ module icd_control #(
   assign load_issue = load_active
                     && (!load_pass_two || ((frame_phase != 3'd0) && ({1'b0, load_column} < load_available_registered)));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       load_active <= 1'b0;
       load_pass_two <= 1'b0;
@@ -403,7 +416,7 @@ module icd_control #(
                         && !entry_flags[done_sequence][0]
                         && pass_two_enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       extract_active <= 1'b0;
       extract_column <= '0;
@@ -463,7 +476,7 @@ module icd_control #(
                            && (runs_in_flight < 3'd2)
                            && !canceller_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       canceller_start <= 1'b0;
       canceller_ffe_slot <= '0;
@@ -483,7 +496,7 @@ module icd_control #(
 
   // Echo window prefetch at the start of pass one; a codeword still waiting for the
   // canceller keeps the window, because its own request would be overridden
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       prefetch_request <= 1'b0;
       prefetch_time <= '0;
@@ -521,27 +534,74 @@ module icd_control #(
                         || (extract_active && extract_final)
                         || decision_valid;
 
-  always_ff @(posedge clk) begin
+  // Mapper clock held for the mapper's pipeline after the last column
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       mapper_hold <= '0;
+    end else if (mapper_app_valid) begin
+      mapper_hold <= 3'd4;
+    end else if (mapper_hold != 3'd0) begin
+      mapper_hold <= mapper_hold - 3'd1;
+    end
+  end
+
+  // Control registers wake for every unit's request, for the arrival unit's warning
+  // before a record and for a CTRL write. They also stay open one edge after each unit
+  // gate, since they take that unit's outputs one edge after the unit changes them. The
+  // queue terms hold the gate open while a codeword waits for a pass.
+  assign control_request = arrival_clock_request
+                         || decoder_request
+                         || mapper_request
+                         || canceller_request
+                         || redetect_request
+                         || output_request
+                         || record_warning
+                         || ctrl_clock_request
+                         || pass_one_ready
+                         || pass_two_ready
+                         || (arrival_pointer != pass_one_pointer)
+                         || (push_pointer != load_pointer)
+                         || arrival_enable
+                         || decoder_enable
+                         || mapper_enable
+                         || canceller_enable
+                         || redetect_enable
+                         || output_enable;
+
+  // Store requests, a cycle ahead of the read or write enable at the macro pins. A load's
+  // reads start the cycle after its launch. The canceller's write-backs all fall inside
+  // its busy time, so the canceller terms cover them as well as its reads.
+  assign llr_read_request = launch_pass_one || llr_read_enable;
+
+  assign ffe_read_request = canceller_start
+                          || canceller_busy
+                          || launch_pass_two
+                          || (load_active && load_pass_two);
+
+  // Root-gate enable registers, on the ungated clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
       arrival_enable <= 1'b1;
       decoder_enable <= 1'b1;
       mapper_enable <= 1'b1;
       canceller_enable <= 1'b1;
       redetect_enable <= 1'b1;
       output_enable <= 1'b1;
+      control_enable <= 1'b1;
+      llr_store_enable <= '1;
+      ffe_store_enable <= 1'b1;
     end else begin
-      if (mapper_app_valid) begin
-        mapper_hold <= 3'd4;
-      end else if (mapper_hold != 3'd0) begin
-        mapper_hold <= mapper_hold - 3'd1;
-      end
       arrival_enable <= arrival_clock_request;
       decoder_enable <= decoder_request;
       mapper_enable <= mapper_request;
       canceller_enable <= canceller_request;
       redetect_enable <= redetect_request;
       output_enable <= output_request;
+      control_enable <= control_request;
+      for (int m = 0; m < 4; m++) begin
+        llr_store_enable[m] <= llr_read_request || llr_write_request[m];
+      end
+      ffe_store_enable <= ffe_read_request || arrival_ffe_write_request;
     end
   end
 
@@ -587,5 +647,32 @@ module icd_control #(
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
+
+  // Control registers and the CTRL register, forced open in reset and in test mode
+  icd_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable || rst),
+    .test_enable (test_mode),
+    .gated_clk   (control_clk)
+  );
+
+  // One gate for each store macro; the transmit history is written at idle and stays on the root
+  for (genvar m = 0; m < 4; m++) begin : g_llr_store_gate
+    icd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (llr_store_enable[m] || rst),
+      .test_enable (test_mode),
+      .gated_clk   (llr_store_clk[m])
+    );
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_ffe_store_gate
+    icd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ffe_store_enable || rst),
+      .test_enable (test_mode),
+      .gated_clk   (ffe_store_clk[m])
+    );
+  end
 
 endmodule

@@ -54,8 +54,15 @@ module openbill_icd #(
   logic         canceller_clk;
   logic         redetect_clk;
   logic         output_clk;
+  logic         control_clk;
+  logic [3:0]   llr_store_clk;
+  logic [1:0]   ffe_store_clk;
   logic         arrival_clock_request;
   logic         output_clock_request;
+  logic         record_warning;
+  logic         ctrl_clock_request;
+  logic [3:0]   llr_write_request;
+  logic         arrival_ffe_write_request;
 
   logic         ctrl_enable;
   logic         ctrl_pass_two_enable;
@@ -173,8 +180,15 @@ module openbill_icd #(
     .canceller_clk              (canceller_clk),
     .redetect_clk               (redetect_clk),
     .output_clk                 (output_clk),
+    .control_clk                (control_clk),
+    .llr_store_clk              (llr_store_clk),
+    .ffe_store_clk              (ffe_store_clk),
     .arrival_clock_request      (arrival_clock_request),
     .output_clock_request       (output_clock_request),
+    .record_warning             (record_warning),
+    .ctrl_clock_request         (ctrl_clock_request),
+    .llr_write_request          (llr_write_request),
+    .arrival_ffe_write_request  (arrival_ffe_write_request),
     .pass_two_enable            (ctrl_pass_two_enable),
     .commit_request             (commit_request),
     .commit_ack                 (commit_ack),
@@ -232,6 +246,7 @@ module openbill_icd #(
     .clk                   (clk),
     .gated_clk             (arrival_clk),
     .rst                   (rst),
+    .test_mode             (test_mode),
     .cycle_count           (cycle_count),
     .enable                (ctrl_enable),
     .fe_valid              (fe_valid),
@@ -239,6 +254,9 @@ module openbill_icd #(
     .fe_eq                 (fe_eq),
     .fe_ffe                (fe_ffe),
     .clock_request         (arrival_clock_request),
+    .record_warning        (record_warning),
+    .llr_write_request     (llr_write_request),
+    .ffe_write_request     (arrival_ffe_write_request),
     .llr_write_enable      (llr_write_enable),
     .llr_write_address     (llr_write_address),
     .llr_write_data        (llr_write_data),
@@ -255,7 +273,7 @@ module openbill_icd #(
 
   // Channel LLR store, macro m holds LLRs 8m to 8m+7 of a block column
   icd_rf_64x64 u_llr_store_0 (
-    .clk           (clk),
+    .clk           (llr_store_clk[0]),
     .read_enable   (llr_read_enable),
     .read_address  (llr_read_address),
     .read_data     (llr_read_word[0]),
@@ -265,7 +283,7 @@ module openbill_icd #(
   );
 
   icd_rf_64x64 u_llr_store_1 (
-    .clk           (clk),
+    .clk           (llr_store_clk[1]),
     .read_enable   (llr_read_enable),
     .read_address  (llr_read_address),
     .read_data     (llr_read_word[1]),
@@ -275,7 +293,7 @@ module openbill_icd #(
   );
 
   icd_rf_64x64 u_llr_store_2 (
-    .clk           (clk),
+    .clk           (llr_store_clk[2]),
     .read_enable   (llr_read_enable),
     .read_address  (llr_read_address),
     .read_data     (llr_read_word[2]),
@@ -285,7 +303,7 @@ module openbill_icd #(
   );
 
   icd_rf_64x64 u_llr_store_3 (
-    .clk           (clk),
+    .clk           (llr_store_clk[3]),
     .read_enable   (llr_read_enable),
     .read_address  (llr_read_address),
     .read_data     (llr_read_word[3]),
@@ -302,7 +320,7 @@ module openbill_icd #(
   assign ffe_write_data = arrival_ffe_write_enable ? arrival_ffe_write_data : canceller_ffe_write_data;
 
   icd_rf_128x64 u_ffe_store_0 (
-    .clk           (clk),
+    .clk           (ffe_store_clk[0]),
     .read_enable   (ffe_read_enable),
     .read_address  (ffe_read_address),
     .read_data     (ffe_read_word[0]),
@@ -312,7 +330,7 @@ module openbill_icd #(
   );
 
   icd_rf_128x64 u_ffe_store_1 (
-    .clk           (clk),
+    .clk           (ffe_store_clk[1]),
     .read_enable   (ffe_read_enable),
     .read_address  (ffe_read_address),
     .read_data     (ffe_read_word[1]),
@@ -457,7 +475,7 @@ module openbill_icd #(
   ) u_axi_regs (
     .axi_clk              (axi_clk),
     .axi_rst              (axi_rst),
-    .clk                  (clk),
+    .control_clk          (control_clk),
     .rst                  (rst),
     .scan_en              (scan_en),
     .s_axi_awvalid        (s_axi_awvalid),
@@ -477,6 +495,7 @@ module openbill_icd #(
     .s_axi_rready         (s_axi_rready),
     .s_axi_rdata          (s_axi_rdata),
     .s_axi_rresp          (s_axi_rresp),
+    .ctrl_clock_request   (ctrl_clock_request),
     .ctrl_enable          (ctrl_enable),
     .ctrl_pass_two_enable (ctrl_pass_two_enable),
     .commit_request       (commit_request),
