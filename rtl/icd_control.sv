@@ -1,8 +1,9 @@
 // Block control: time base, reset synchronizers, root clock gates and the pass
-// scheduler. Codewords are tracked by sequence number, which is their FFE history
-// slot. The decoder runs one job at a time: a load, a run, then an extraction that
-// the next job's load follows one column behind. Codewords that need pass two go
-// into a short list that the canceller and the pass-two load walk in order.
+// scheduler, which sits behind a gate of its own. Codewords are tracked by sequence
+// number, which is their FFE history slot. The decoder runs one job at a time: a load,
+// a run, then an extraction that the next job's load follows one column behind.
+// Codewords that need pass two go into a short list that the canceller and the
+// pass-two load walk in order.
 module icd_control #(
   parameter int BLOCKS_PER_CYCLE = 8
 ) (
@@ -545,10 +546,10 @@ module icd_control #(
     end
   end
 
-  // Control registers wake for every unit's request, for the arrival unit's warning
-  // before a record and for a CTRL write. They also stay open one edge after each unit
-  // gate, since they take that unit's outputs one edge after the unit changes them. The
-  // queue terms hold the gate open while a codeword waits for a pass.
+  // The control gate opens for every unit's request, for the arrival unit's warning
+  // before a record and for a CTRL write, each a cycle ahead of the load. It also stays
+  // open one edge after each unit gate, because the control registers take a unit's
+  // outputs one edge after the unit changes them, and while a codeword waits for a pass.
   assign control_request = arrival_clock_request
                          || decoder_request
                          || mapper_request
