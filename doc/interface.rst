@@ -27,8 +27,10 @@ Port                    Dir  Width  Clock      Function
 ``pcs_last``            out  1      clk        word 27 of a codeword
 ``pcs_status``          out  8      clk        codeword status in the ``pcs_last`` cycle, else 0
 ``s_axi_*``             --   --     axi_clk    AXI4-Lite slave, 12-bit address, 32-bit data
-``scan_en``             in   1      both       scan shift enable, opens every clock gate
-``test_mode``           in   1      both       bypasses the reset synchronizers
+``scan_en``             in   1      both       scan shift enable, opens the unit and
+                                               coefficient clock gates
+``test_mode``           in   1      both       bypasses the reset synchronizers, opens the
+                                               control, holding and store clock gates
 ``scan_in``             in   16     both       scan chain inputs
 ``scan_out``            out  16     both       scan chain outputs, low in functional mode
 ======================  ===  =====  =========  ================================================

@@ -357,15 +357,58 @@ cycle ahead, so that enables from framing and the syndrome do not meet a late cl
 gate cannot be predicted, so it opens from the registered ``fe_valid`` while the holding stage
 keeps the first two pairs, and stays open until the last pair has been written to the stores.
 
+Only a few registers stay on the ungated root of ``clk``: both reset synchronizers, the time
+base, every gate-enable register, the front-end port registers with the valid and marker bits of
+the port and holding stages, and the transmit capture with the transmit history, which is
+written every four cycles even at idle. On ``axi_clk`` the AXI slave stays on the root. Every
+other register and macro sits behind a gate. The gates below were added for release 1.1, each
+through ``icd_clock_gate``, forced open while the synchronized ``rst_n`` is asserted and by
+``test_mode``.
+
+========================  ========================================  =========================================
+Gate                      Clocks                                    Enable
+========================  ========================================  =========================================
+``u_control_gate``        pass scheduler, codeword table, queues,   registered OR of every unit's request,
+                          load and extraction state, canceller      the arrival unit's warning before a
+                          start, prefetch, the mapper's hold        record, a ``CTRL`` write, the pass-one
+                          count, and ``CTRL``                       and pass-two queues, and every unit
+                                                                    gate's enable register
+``u_hold_gate``           the holding stage's 64 data bits          the valid bits of the port register and
+                                                                    the first holding pair, not registered
+``g_llr_store_gate[m]``   channel LLR macro ``m``                   registered, a pass-one load launching or
+                                                                    reading, or the arrival unit's next
+                                                                    write to macro ``m``
+``g_ffe_store_gate[m]``   FFE history macro ``m``                   registered, a canceller run starting or
+                                                                    in progress, a pass-two load launching
+                                                                    or loading, or the arrival unit's next
+                                                                    write
+========================  ========================================  =========================================
+
+Each registered enable is set one cycle before the edge at which its registers must load or
+its macro is read or written, like the unit gates above. The control registers take the
+outputs of the gated units one edge after those units change them, so the control gate also
+stays open one edge after every unit gate. The arrival unit's warning is the last pair of a
+codeword in the holding stage, one cycle ahead of the record. A ``CTRL`` write opens the gate
+from the input of its write strobe. A store gate opens at a load's launch or a write's next
+enable and closes one edge after the last access.
+
+The holding gate cannot take a registered enable. After idle the marker pair lands in the port
+registers at one edge and must move into the holding stage at the next, but a registered enable
+could only come from the port register's valid and would open the gate one edge later. The
+first holding pair's valid is part of the enable so that the second holding pair still takes
+the last pair of a codeword.
+
 At idle (clocks running, configuration written, ``fe_valid`` low, ``tx_valid`` high) only the
-front-end port registers, the transmit capture, the control registers and the clock root toggle.
+front-end port registers, the valid and marker bits of the holding stage, the transmit capture
+and transmit history, the time base, the gate-enable registers and the clock roots toggle.
 
 Test mode
 ~~~~~~~~~
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, every clock gate
-is open through its test enable (``scan_en``), and the reset synchronizers are bypassed
-(``test_mode``). There are 16 chains, stitched after placement. A chain holds flops of one clock
+is open through its test enable, and the reset synchronizers are bypassed (``test_mode``). The
+unit gates and the coefficient gate take ``scan_en`` as their test enable, and the control,
+holding and store gates take ``test_mode``, so those stay open in capture as well. There are 16 chains, stitched after placement. A chain holds flops of one clock
 only, and the last chain carries the ``axi_clk`` flops. No chain ends on a synchronizer's first
 stage.
 

@@ -2,7 +2,8 @@ openbill-icd unit interfaces
 ============================
 
 The top level ``openbill_icd`` instantiates the units below, the channel LLR store and the FFE
-history, and the root-level clock gates. Every unit takes ``rst``, the synchronized reset of its
+history. ``icd_control`` holds the root-level clock gates, the gates of the control registers
+and of those six store macros among them, and their enable registers. Every unit takes ``rst``, the synchronized reset of its
 domain, active high and synchronous. ``cycle_count`` is a 12-bit free-running counter of
 ``clk`` cycles in ``icd_control`` that starts at zero after reset, and ``frame_phase`` is its low
 three bits. Where a unit works on a block column, LLR or sample ``i`` of the column sits in bits
@@ -113,7 +114,8 @@ phase 2 of the frame in which FFE column ``b`` is read. The canceller copies the
 stage is empty or holds the last pair of a run, so every run uses exactly one bank. ``start`` is
 queued one deep: a new one may come while ``busy`` is low, or once ``columns_written`` of the run
 in flight is above zero. The control unit keeps the canceller's root gate open while
-``commit_request`` or ``commit_ack`` is high.
+``commit_request`` or ``commit_ack`` is high. The FFE history's clock gates open from ``start``
+and ``busy``, so every read and write-back of a run must fall between them and ``done``.
 
 The transmit capture runs on the ungated clock, takes the ``tx_`` ports, holds the transmit
 history macro and serves the canceller through an echo window of 33 pairs (198 bits, each
