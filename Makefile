@@ -301,6 +301,15 @@ $(BUILD)/sums/placed_picture.sum: $(PICTURE_SCRIPTS) $(BUILD)/8_detail_place.odb
 $(BUILD)/placed.png: $(BUILD)/sums/placed_picture.sum
 	$(call picture,$(BUILD)/8_detail_place.def,$@,$(LOGS)/placed_picture.log)
 
+# Census of hold buffers and inverters after QN on the routed layout
+# It reads the layout as it stands and never reruns a stage.
+.PHONY: census
+census:
+	@test -s $(BUILD)/14_recover_power.odb || { echo "census: no $(BUILD)/14_recover_power.odb"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS)
+	export CENSUS_DB=$(abspath $(BUILD)/14_recover_power.odb); $(call layout,flow/census.tcl,$(LOGS)/census.log)
+	@cat $(REPORTS)/census.rpt
+
 clean_flow:
 	rm -rf $(BUILD)
 
