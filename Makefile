@@ -44,7 +44,7 @@ flow: place route
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/5_scan_swap.odb
-place: $(BUILD)/8_detail_place.odb $(REPORTS)/placed_timing_func.summary.rpt $(REPORTS)/placed_timing_shift.summary.rpt
+place: $(BUILD)/7_detail_place.odb $(REPORTS)/placed_timing_func.summary.rpt $(REPORTS)/placed_timing_shift.summary.rpt
 cts: $(BUILD)/11_shift_hold.odb
 route: $(BUILD)/14_recover_power.odb
 final: $(BUILD)/final.gds $(BUILD)/final.png $(FINAL_VIEWS) $(REPORTS)/final_timing_func.summary.rpt $(REPORTS)/final_timing_shift.summary.rpt
@@ -82,14 +82,15 @@ $(eval $(call layout_stage,3_pins,flow/pins.tcl,$(BUILD)/2_macros.odb))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,$(BUILD)/3_pins.odb))
 $(eval $(call layout_stage,5_scan_swap,flow/scan/swap.tcl,$(BUILD)/4_pdn.odb))
 $(eval $(call layout_stage,6_global_place,flow/place.tcl,$(BUILD)/5_scan_swap.odb $(SDC_FUNC)))
-$(eval $(call layout_stage,7_scan_stitch,flow/scan/stitch.tcl,$(BUILD)/6_global_place.odb))
-$(eval $(call layout_stage,8_detail_place,flow/detail_place.tcl,$(BUILD)/7_scan_stitch.odb $(SDC_FUNC)))
+$(eval $(call layout_stage,7_detail_place,flow/detail_place.tcl,$(BUILD)/6_global_place.odb $(SDC_FUNC)))
 
-# Clock tree, repair and routing
-# These stages time both corners, from the constraints read again once the tree stands.
+# Clock tree, scan chains, repair and routing
+# These stages time both corners, from the constraints read again once the tree stands. The
+# chains are stitched behind the tree, since their order follows its clock arrivals.
 LATE_COMMON := flow/corners.tcl flow/summary.tcl
-$(eval $(call layout_stage,9_cts,flow/cts.tcl,$(BUILD)/8_detail_place.odb $(SDC_FUNC) $(LATE_COMMON)))
-$(eval $(call layout_stage,10_repair,flow/repair.tcl,$(BUILD)/9_cts.odb $(SDC_FUNC) $(LATE_COMMON)))
+$(eval $(call layout_stage,8_cts,flow/cts.tcl,$(BUILD)/7_detail_place.odb $(SDC_FUNC) $(LATE_COMMON)))
+$(eval $(call layout_stage,9_scan_stitch,flow/scan/stitch.tcl,$(BUILD)/8_cts.odb $(SDC_SHIFT) flow/corners.tcl))
+$(eval $(call layout_stage,10_repair,flow/repair.tcl,$(BUILD)/9_scan_stitch.odb $(SDC_FUNC) $(LATE_COMMON)))
 $(eval $(call layout_stage,11_shift_hold,flow/shift_hold.tcl,$(BUILD)/10_repair.odb $(SDC_SHIFT) $(LATE_COMMON)))
 $(eval $(call layout_stage,12_global_route,flow/global_route.tcl,$(BUILD)/11_shift_hold.odb $(SDC_FUNC) $(LATE_COMMON)))
 $(eval $(call layout_stage,13_detail_route,flow/detail_route.tcl,$(BUILD)/12_global_route.odb $(SDC_FUNC) $(LATE_COMMON)))
@@ -266,7 +267,7 @@ check_clocks_bad: $(BUILD)/final.odb
 
 # Placed timing in each mode
 define timing_report
-$(BUILD)/sums/placed_timing_$(1).sum: flow/report_timing.tcl $(LAYOUT_COMMON) tools/tools.mk $(BUILD)/8_detail_place.odb $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(BUILD)/sums/placed_timing_$(1).sum: flow/report_timing.tcl $(LAYOUT_COMMON) tools/tools.mk $(BUILD)/7_detail_place.odb $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$$(call content_sum,$(LAYOUT_VERSION) threads $(LAYOUT_THREADS))
 
 $(REPORTS)/placed_timing_$(1).summary.rpt: $(BUILD)/sums/placed_timing_$(1).sum
@@ -276,13 +277,13 @@ endef
 $(eval $(call timing_report,func))
 $(eval $(call timing_report,shift))
 
-# Floorplan and scan targets on the placed design
-check_floorplan: $(BUILD)/8_detail_place.odb
+# Floorplan and scan targets on the placed design, once the chains are stitched behind the tree
+check_floorplan: $(BUILD)/9_scan_stitch.odb
 	export CHECK_DB=$(abspath $<); $(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
 
 # The check must fail on a layout with a front-end pin moved to the east edge
-check_floorplan_bad: $(BUILD)/8_detail_place.odb
+check_floorplan_bad: $(BUILD)/9_scan_stitch.odb
 	@mkdir -p $(BUILD)/cases
 	export CASE_IN=$(abspath $<) CASE_OUT=$(abspath $(BUILD)/cases/pin_on_east.odb); \
 	  $(call layout,tests/cases/floorplan_pin_on_east.tcl,$(LOGS)/case_pin_on_east.log)
@@ -295,11 +296,11 @@ check_floorplan_bad: $(BUILD)/8_detail_place.odb
 # Floorplan picture of the placed layout
 picture: $(BUILD)/placed.png
 
-$(BUILD)/sums/placed_picture.sum: $(PICTURE_SCRIPTS) $(BUILD)/8_detail_place.odb FORCE
+$(BUILD)/sums/placed_picture.sum: $(PICTURE_SCRIPTS) $(BUILD)/7_detail_place.odb FORCE
 	$(call content_sum,picture)
 
 $(BUILD)/placed.png: $(BUILD)/sums/placed_picture.sum
-	$(call picture,$(BUILD)/8_detail_place.def,$@,$(LOGS)/placed_picture.log)
+	$(call picture,$(BUILD)/7_detail_place.def,$@,$(LOGS)/placed_picture.log)
 
 # Census of hold buffers and inverters after QN on the routed layout
 # It reads the layout as it stands and never reruns a stage.

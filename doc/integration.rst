@@ -207,8 +207,11 @@ Chains     Clock      Flops in each
 
 The chains hold 25,174 flops. Every scan flop passes its inverted output to the next, so a chain
 inverts once for each flop, and a pattern comes out of a chain of odd length inverted. The chains
-are stitched by location after placement, and their order is given by the flow's chain report
-(``build/flow/scan_chains.txt``), not by the RTL. ``make check_scan`` shifts a pattern through
+are stitched after clock tree synthesis, by location and clock arrival, and their order is given
+by the flow's chain report (``build/flow/scan_chains.txt``), not by the RTL. Where a hop would
+miss hold in shift, a lockup latch (``scan_lockup_*``, transparent while the launching clock is
+low) stands between the two flops. It passes the bit on within the same clock, so it adds
+neither a shift clock nor an inversion, and the report lists it in front of the flop it feeds. ``make check_scan`` shifts a pattern through
 every chain of the routed netlist. Capture with ``test_mode`` high and ``scan_en`` low has no
 constraints of its own.
 

@@ -365,9 +365,11 @@ Test mode
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, every clock gate
 is open through its test enable (``scan_en``), and the reset synchronizers are bypassed
-(``test_mode``). There are 16 chains, stitched after placement. A chain holds flops of one clock
-only, and the last chain carries the ``axi_clk`` flops. No chain ends on a synchronizer's first
-stage.
+(``test_mode``). There are 16 chains, stitched after clock tree synthesis. A chain holds flops
+of one clock only, and the last chain carries the ``axi_clk`` flops. No chain ends on a
+synchronizer's first stage. A chain walks the flops of one clock leaf net together, from the
+later to the earlier clock arrival, and a hop that still misses hold in shift gets a lockup
+latch, transparent while the launching clock is low.
 
 Floorplan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~

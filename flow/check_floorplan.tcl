@@ -338,9 +338,10 @@ result flow_settings [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "frozen outline, M7 supply pins"}]
 
 # Scan chains
-# Followed from each scan_in through SI and QN to its scan_out gate. Every flop is a scan
-# flop in exactly one chain, a chain keeps to one clock, the last one holds the axi_clk
-# flops, and no chain ends on the first stage of a reset synchronizer.
+# Followed from each scan_in through SI and QN, and through any lockup latch, to its scan_out
+# gate. Every flop is a scan flop in exactly one chain, a chain keeps to one clock, the last
+# one holds the axi_clk flops, and no chain ends on the first stage of a reset synchronizer.
+# Every latch is a lockup latch of a chain, on the leaf clock net of the flop before it.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -400,6 +401,7 @@ proc loads_through_buffers {net} {
 }
 
 set flops {}
+set latches {}
 set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -407,6 +409,8 @@ foreach inst [$block getInsts] {
     dict set flops [$inst getName] 0
   } elseif {[regexp {^DFF} $master]} {
     incr plain
+  } elseif {[regexp {^D[HL]L} $master]} {
+    dict set latches [$inst getName] 0
   }
 }
 set problems {}
@@ -440,6 +444,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     continue
   }
   set members {}
+  set lockups 0
   set clocks {}
   set net [$port getNet]
   set ends_at_port 0
@@ -454,6 +459,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {[llength $scan_inputs] > 1} {
       lappend problems "chain $chain forks after [llength $members] flops"
       break
+    }
+    set lockup ""
+    foreach load $loads {
+      if {[[$load getMTerm] getName] eq "D" && [string match DLL* [[[$load getInst] getMaster] getName]]} {
+        set lockup [$load getInst]
+      }
+    }
+    if {[llength $scan_inputs] == 0 && $lockup ne ""} {
+      if {![dict exists $latches [$lockup getName]] || [dict get $latches [$lockup getName]]} {
+        lappend problems "[$lockup getName] met twice"
+        break
+      }
+      dict incr latches [$lockup getName]
+      incr lockups
+      if {![llength $members] || [[$lockup findITerm CLK] getNet] ne [[[lindex $members end] findITerm CLK] getNet]} {
+        lappend problems "[$lockup getName] not on the clock of the flop before it"
+      }
+      set net [[$lockup findITerm Q] getNet]
+      continue
     }
     if {[llength $scan_inputs] == 0} {
       # End of the chain: the gate to scan_out
@@ -497,7 +521,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
     }
   }
-  puts "Chain $chain: [llength $members] flops, [dict keys $clocks]"
+  puts "Chain $chain: [llength $members] flops, $lockups lockup latches, [dict keys $clocks]"
 }
 set outside 0
 dict for {name count} $flops {
@@ -508,8 +532,17 @@ dict for {name count} $flops {
 if {$outside} {
   lappend problems "$outside scan flops outside the chains"
 }
+set stray 0
+dict for {name count} $latches {
+  if {$count != 1} {
+    incr stray
+  }
+}
+if {$stray} {
+  lappend problems "$stray latches outside the chains"
+}
 result scan_chains [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "16 chains hold all [dict size $flops] scan flops"}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "16 chains hold all [dict size $flops] scan flops and [dict size $latches] lockup latches"}]
 
 # Scan enable reaches every scan flop through buffers, or pairs of inverters, alone
 set enabled 0

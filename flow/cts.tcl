@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(BUILD_DIR)/8_detail_place.odb
+read_db $::env(BUILD_DIR)/7_detail_place.odb
 read_sdc $::env(SDC_FUNC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -160,5 +160,5 @@ foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1
 }
 
-write_db $::env(BUILD_DIR)/9_cts.odb
-write_def $::env(BUILD_DIR)/9_cts.def
+write_db $::env(BUILD_DIR)/8_cts.odb
+write_def $::env(BUILD_DIR)/8_cts.def

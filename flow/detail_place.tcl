@@ -1,14 +1,15 @@
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(BUILD_DIR)/7_scan_stitch.odb
+read_db $::env(BUILD_DIR)/6_global_place.odb
 read_sdc $::env(SDC_FUNC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Port buffers
 # Every port that switches gets a buffer. The test ports are constant in the functional mode,
-# which buffer_ports leaves out, so they get theirs one by one.
+# which buffer_ports leaves out, so they get theirs one by one; the scan inputs and outputs get
+# theirs once the chains are stitched after the clock tree.
 buffer_ports
-foreach port [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] {
+foreach port [get_ports {scan_en test_mode}] {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port]
 }
 
@@ -42,5 +43,5 @@ foreach round {1 2} {
 optimize_mirroring
 check_placement -verbose
 
-write_db $::env(BUILD_DIR)/8_detail_place.odb
-write_def $::env(BUILD_DIR)/8_detail_place.def
+write_db $::env(BUILD_DIR)/7_detail_place.odb
+write_def $::env(BUILD_DIR)/7_detail_place.def

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
-read_db $::env(BUILD_DIR)/9_cts.odb
+read_db $::env(BUILD_DIR)/9_scan_stitch.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7

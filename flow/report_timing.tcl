@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(BUILD_DIR)/8_detail_place.odb
+read_db $::env(BUILD_DIR)/7_detail_place.odb
 
 # Timing of the placed design at the slow corner, in one mode, before the clock tree
 set mode $::env(TIMING_MODE)

@@ -65,7 +65,7 @@ step slvt make check_slvt
 step slvt-bad make check_slvt_bad
 step floorplan-check make check_floorplan
 step floorplan-check-bad make check_floorplan_bad
-step early signoff_early build/flow/8_detail_place.def
+step early signoff_early build/flow/9_scan_stitch.def
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -39,7 +39,7 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by location after placement"
+reason = "scan flops are swapped in after the floorplan and chained behind the clock tree, with lockup latches where a hop misses hold in shift"
 
 [[crossing]]
 scheme = "reset"
@@ -120,6 +120,12 @@ name = "*rst_n"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan flops whose hop would miss hold in shift, each transparent while its launching clock is low (integration notes, section Test pins and scan)"
 
 # Inputs that the register map does not read
 [[allow]]

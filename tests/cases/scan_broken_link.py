@@ -15,7 +15,7 @@ def chain_members(report_path, wanted):
             header = re.match(r"chain (\d+) ", line)
             if header:
                 chain = int(header.group(1))
-            elif chain == wanted and line.strip():
+            elif chain == wanted and line.strip() and not line.startswith("  lockup "):
                 members.append(line.strip().replace("\\", ""))
     return members
 

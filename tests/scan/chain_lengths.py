@@ -7,18 +7,25 @@ CHAINS = 16
 
 def main(report_path, out_path):
     lengths = {}
+    latches = {}
     members = {}
+    lockups = {}
     chain = None
     with open(report_path) as report:
         for line in report:
-            header = re.match(r"chain (\d+) clock (\S+) length (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]$", line.strip())
+            header = re.match(r"chain (\d+) clock (\S+) length (\d+) latches (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]$",
+                              line.strip())
             if header:
                 chain = int(header.group(1))
-                if int(header.group(4)) != chain or int(header.group(5)) != chain:
+                if int(header.group(5)) != chain or int(header.group(6)) != chain:
                     sys.exit(f"chain {chain} is not on scan_in[{chain}] and scan_out[{chain}]")
                 lengths[chain] = int(header.group(3))
+                latches[chain] = int(header.group(4))
                 members[chain] = 0
-            elif line.startswith("  ") and line.strip() and chain is not None:
+                lockups[chain] = 0
+            elif re.match(r"  lockup \S+$", line) and chain is not None:
+                lockups[chain] += 1
+            elif re.match(r"  \S+$", line) and chain is not None:
                 members[chain] += 1
             elif line.strip():
                 sys.exit(f"unparsed line in {report_path}: {line.rstrip()}")
@@ -28,12 +35,16 @@ def main(report_path, out_path):
     for chain in range(CHAINS):
         if members[chain] != lengths[chain]:
             sys.exit(f"chain {chain} lists {members[chain]} flops for length {lengths[chain]}")
+        if lockups[chain] != latches[chain]:
+            sys.exit(f"chain {chain} lists {lockups[chain]} lockup latches for {latches[chain]}")
 
-    # Every member is a QN-only scan flop, so a chain inverts once a flop
+    # Every member is a QN-only scan flop, so a chain inverts once a flop. A lockup latch
+    # passes its bit on within the same clock, so it adds neither a clock nor an inversion.
     with open(out_path, "w") as out:
         for chain in range(CHAINS):
             out.write(f"{lengths[chain]:x}\n")
-    print(f"{CHAINS} chains, {sum(lengths.values())} flops, longest {max(lengths.values())}")
+    print(f"{CHAINS} chains, {sum(lengths.values())} flops, {sum(latches.values())} lockup latches, "
+          f"longest {max(lengths.values())}")
 
 
 if __name__ == "__main__":
