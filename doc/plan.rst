@@ -408,9 +408,12 @@ Test mode
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, every clock gate
 is open through its test enable, and the reset synchronizers are bypassed (``test_mode``). The
 unit gates and the coefficient gate take ``scan_en`` as their test enable, and the control,
-holding and store gates take ``test_mode``, so those stay open in capture as well. There are 16 chains, stitched after placement. A chain holds flops of one clock
-only, and the last chain carries the ``axi_clk`` flops. No chain ends on a synchronizer's first
-stage.
+holding and store gates take ``test_mode``, so those stay open in capture as well. There are 16
+chains, stitched after clock tree synthesis. A chain holds flops of one clock only, and the last
+chain carries the ``axi_clk`` flops. No chain ends on a synchronizer's first stage. A chain
+walks the flops of one clock leaf net together, from the later to the earlier clock arrival,
+and a hop that still misses hold in shift gets a lockup latch, transparent while the launching
+clock is low.
 
 Floorplan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
