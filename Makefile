@@ -93,7 +93,8 @@ $(eval $(call layout_stage,10_repair,flow/repair.tcl,$(BUILD)/9_cts.odb $(SDC_FU
 $(eval $(call layout_stage,11_shift_hold,flow/shift_hold.tcl,$(BUILD)/10_repair.odb $(SDC_SHIFT) $(LATE_COMMON)))
 $(eval $(call layout_stage,12_global_route,flow/global_route.tcl,$(BUILD)/11_shift_hold.odb $(SDC_FUNC) $(LATE_COMMON)))
 $(eval $(call layout_stage,13_detail_route,flow/detail_route.tcl,$(BUILD)/12_global_route.odb $(SDC_FUNC) $(LATE_COMMON)))
-$(eval $(call layout_stage,14_recover_power,flow/recover_power.tcl,$(BUILD)/13_detail_route.odb $(SDC_FUNC) $(LATE_COMMON)))
+$(eval $(call layout_stage,13_1_clock_leaves,flow/clock_leaves.tcl,$(BUILD)/13_detail_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_COMMON)))
+$(eval $(call layout_stage,14_recover_power,flow/recover_power.tcl,$(BUILD)/13_1_clock_leaves.odb $(SDC_FUNC) $(LATE_COMMON)))
 
 # Finished layout
 # Fill and the hand-off views from the routed database. The GDS is the DEF streamed by

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
-read_db $::env(BUILD_DIR)/13_detail_route.odb
+read_db $::env(BUILD_DIR)/13_1_clock_leaves.odb
 
 # Parasitics of the routed wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
