@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist with the RTL, proved by eqcheck in build/equiv.
+# Equivalence of a synthesized or layout netlist with the RTL, proved by eqcheck in build/equiv
 # `prepare` writes the reference, the libraries and the synthesis stages that guide the proof;
 # `check NETLIST NAME` proves one netlist and exits with eqcheck's status, 0 only on a proof.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # eqcheck refuses a path through a symbolic link, and build is one
-work=$(realpath -m build/equiv)
+work=$(realpath -m "${EQUIV_DIR:-build/equiv}")
 inputs=$work/in
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL_S:-900}
@@ -68,14 +68,16 @@ check() {
     exit 5
   fi
 
-  # The netlist without the scan outputs, whose port turns into a wire
+  # The netlist without the scan outputs, whose port turns into a wire. The layout's writer
+  # puts the port alone on its line, gatesyn's ends the port list with it.
   local ports
-  ports=$(grep -c -E '^ *scan_out,$|^ output \[15:0\] scan_out;$' "$netlist" || true)
+  ports=$(grep -c -E '^ *scan_out,$|, scan_out\);$|^ *output \[15:0\] scan_out;$' "$netlist" || true)
   if [ "$ports" -ne 2 ]; then
-    echo "equivalence: scan_out is not where the netlist writer puts it in $netlist"
+    echo "equivalence: scan_out is not where either netlist writer puts it in $netlist"
     exit 5
   fi
-  sed -e '/^ *scan_out,$/d' -e 's/^ output \[15:0\] scan_out;$/ wire [15:0] scan_out;/' "$netlist" > "$copy"
+  sed -e '/^ *scan_out,$/d' -e 's/, scan_out);$/);/' \
+    -e 's/^\( *\)output \[15:0\] scan_out;$/\1wire [15:0] scan_out;/' "$netlist" > "$copy"
 
   local lib_list
   lib_list=$(cd "$work" && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')
