@@ -139,8 +139,9 @@ Not done or not checked
 
 - Sign-off was not run on this layout, so hold at FF in shift, setup and hold in both modes
   with extraction, the logic check's new ``[[allow]]`` entry for the latches, gate-level
-  simulation, clocks, electrical limits and power are unchecked. The early sign-off that CI now
-  runs on ``9_scan_stitch.def`` was not run either.
+  simulation, clocks, electrical limits and power are unchecked. Only the early sign-off that
+  CI now runs on ``9_scan_stitch.def`` was run (``signoff run --early``, 13 minutes on four
+  cores): placement, exceptions, constrained and sdc passed, SIGNOFF PARTIAL.
 - ``make check_clocks``, ``make check_equivalence``, ``make check_slvt`` and the power runs were
   not run. Insertion delay and skew with the latches on the leaf nets are therefore unmeasured,
   as is the leakage share of the 206 latches at idle.
