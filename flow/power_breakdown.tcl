@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 # The walk goes from each clock port through buffers, inverters and clock gates (by their CLK
 # pin). Every other cell on a clock net is a sink. Each clock cell keeps its level from the
 # port, the gate nearest above it and the outermost gate above it; a gate counts as its own
-# outermost gate when none lies above it. The walk returns the kinds of sink below a cell, so
-# that root buffers that feed the macros alone can be told apart.
+# outermost gate when none lies above it. Root gates are found so, not by name. The walk
+# returns the kinds of sink below a cell, so that root buffers that feed the macros alone
+# can be told apart, and keeps each cell's parent, so that the leaves can be told apart.
 proc sink_kind {master pin} {
   if {[$master isBlock]} {
     return macro
@@ -24,8 +25,8 @@ proc sink_kind {master pin} {
   return other
 }
 
-proc walk_clock {net clock level root} {
-  global clock_cell sink
+proc walk_clock {net clock level root {parent ""}} {
+  global clock_cell clock_parent sink
   set kinds {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -41,11 +42,12 @@ proc walk_clock {net clock level root} {
       set below {}
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend below {*}[walk_clock [$output getNet] $clock [expr {$level + 1}] $own_root]
+          lappend below {*}[walk_clock [$output getNet] $clock [expr {$level + 1}] $own_root $name]
         }
       }
       set below [lsort -unique $below]
       set clock_cell($name) [list $clock $level $own_root $is_gate $below]
+      set clock_parent($name) $parent
       lappend kinds {*}$below
       if {$is_gate} {
         lappend kinds gate
@@ -64,6 +66,14 @@ foreach clock {clk axi_clk} {
 }
 set root_gates [lsort [lmap {name entry} [array get clock_cell] {
   expr {[lindex $entry 3] && [lindex $entry 2] eq $name ? $name : [continue]}
+}]]
+
+# Leaves of the gated trees: buffers below a gate that drive no other clock cell
+foreach {name parent} [array get clock_parent] {
+  set has_child($parent) 1
+}
+set gated_leaves [lsort [lmap {name entry} [array get clock_cell] {
+  expr {![lindex $entry 3] && [lindex $entry 2] ne "" && ![info exists has_child($name)] ? $name : [continue]}
 }]]
 
 # Cell classes
@@ -204,12 +214,13 @@ set gate_rows {}
 foreach gate $root_gates {
   set tree [lmap {name entry} [array get clock_cell] {expr {[lindex $entry 2] eq $gate ? $name : [continue]}}]
   set flops [lmap {name entry} [array get sink] {expr {[lindex $entry 1] eq $gate && [lindex $entry 2] eq "flop" ? $name : [continue]}}]
+  set macros [lmap {name entry} [array get sink] {expr {[lindex $entry 1] eq $gate && [lindex $entry 2] eq "macro" ? $name : [continue]}}]
   add_row gate_tree $gate $tree
   add_row gate_flops $gate $flops
   set nested [llength [lmap name $tree {expr {[lindex $clock_cell($name) 3] ? $name : [continue]}}]]
   lappend gate_rows [list [short_name $gate] [lindex $clock_cell($gate) 0] \
     [format %.2f $open(idle,$gate)] [format %.2f $open(workload,$gate)] \
-    [llength $tree] [expr {$nested - 1}] [llength $flops] \
+    [llength $tree] [expr {$nested - 1}] [llength $flops] [llength $macros] \
     {*}[milliwatts [list [tcl::mathop::+ {*}$rows(gate_tree,$gate,idle)] [tcl::mathop::+ {*}$rows(gate_flops,$gate,idle)] \
                          [tcl::mathop::+ {*}$rows(gate_tree,$gate,workload)] [tcl::mathop::+ {*}$rows(gate_flops,$gate,workload)]]]]
 }
@@ -232,8 +243,8 @@ foreach clock {clk axi_clk} {
   foreach name $flops {
     lappend ungated_by_unit([lindex [split [string map {\\ ""} $name] .] 0]) $name
   }
-  lappend gate_rows [list "$clock ungated root ([llength $macros] macros)" $clock 1.00 1.00 \
-    [expr {[llength $to_macros] + [llength $other]}] 0 [llength $flops] \
+  lappend gate_rows [list "$clock ungated root" $clock 1.00 1.00 \
+    [expr {[llength $to_macros] + [llength $other]}] 0 [llength $flops] [llength $macros] \
     {*}[milliwatts [list [expr {[tcl::mathop::+ {*}$rows(root,$clock buffers to macros,idle)] + [tcl::mathop::+ {*}$rows(root,$clock other root buffers,idle)]}] \
                          [tcl::mathop::+ {*}$rows(root,$clock flops,idle)] \
                          [expr {[tcl::mathop::+ {*}$rows(root,$clock buffers to macros,workload)] + [tcl::mathop::+ {*}$rows(root,$clock other root buffers,workload)]}] \
@@ -268,6 +279,14 @@ foreach key {flops "clock buffers and gates" "hold buffers" "inverters after QN"
 foreach key {R L SL} {
   add_row threshold $key $by_threshold($key)
 }
+foreach name $gated_leaves {
+  lappend leaves_by_threshold($threshold($name)) $name
+}
+foreach key {R L SL} {
+  if {[info exists leaves_by_threshold($key)]} {
+    add_row leaves $key $leaves_by_threshold($key)
+  }
+}
 
 # Report
 proc power_rows {table} {
@@ -289,7 +308,7 @@ foreach run $runs {
 }
 puts $handle ""
 write_table $handle "By root clock gate" \
-  {Gate Clock {Open idle} {Open full} {Clock cells} {Gates below} Flops {Idle tree} {Idle flops} {Full tree} {Full flops}} $gate_rows
+  {Gate Clock {Open idle} {Open full} {Clock cells} {Gates below} Flops Macros {Idle tree} {Idle flops} {Full tree} {Full flops}} $gate_rows
 write_table $handle "Ungated roots" [lreplace $power_header 0 0 Part] [power_rows root]
 foreach unit [lsort [array names ungated_by_unit]] {
   add_row unit $unit $ungated_by_unit($unit)
@@ -298,6 +317,7 @@ write_table $handle "Flops on the ungated clocks by unit" [lreplace $power_heade
 write_table $handle "By clock tree level" [lreplace $power_header 0 0 Level] [power_rows level]
 write_table $handle "By cell class" [lreplace $power_header 0 0 Class] [power_rows class]
 write_table $handle "By threshold" [lreplace $power_header 0 0 Threshold] [power_rows threshold]
+write_table $handle "Leaves of the gated trees by threshold" [lreplace $power_header 0 0 Threshold] [power_rows leaves]
 
 set leakage_rows {}
 foreach key {flops "clock buffers and gates" "hold buffers" "inverters after QN" "other logic"} {
