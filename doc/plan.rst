@@ -389,8 +389,9 @@ its macro is read or written, like the unit gates above. The control registers t
 outputs of the gated units one edge after those units change them, so the control gate also
 stays open one edge after every unit gate. The arrival unit's warning is the last pair of a
 codeword in the holding stage, one cycle ahead of the record. A ``CTRL`` write opens the gate
-from the input of its write strobe. A store gate opens at a load's launch or a write's next
-enable and closes one edge after the last access.
+from the input of its write strobe. A store gate opens one cycle before a load's first read,
+a canceller run or a write, and closes once no access is due, a few edges after the last at
+most.
 
 The holding gate cannot take a registered enable. After idle the marker pair lands in the port
 registers at one edge and must move into the holding stage at the next, but a registered enable
@@ -408,8 +409,9 @@ Test mode
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, every clock gate
 is open through its test enable, and the reset synchronizers are bypassed (``test_mode``). The
 unit gates and the coefficient gate take ``scan_en`` as their test enable, and the control,
-holding and store gates take ``test_mode``, so those stay open in capture as well. There are 16 chains, stitched after placement. A chain holds flops of one clock
-only, and the last chain carries the ``axi_clk`` flops. No chain ends on a synchronizer's first
+holding and store gates take ``test_mode``, so those stay open in capture as well. There are 16
+chains, stitched after placement. A chain holds flops of one clock only, and the last chain
+carries the ``axi_clk`` flops. No chain ends on a synchronizer's first
 stage.
 
 Floorplan and power grid

@@ -3,8 +3,8 @@ openbill-icd unit interfaces
 
 The top level ``openbill_icd`` instantiates the units below, the channel LLR store and the FFE
 history. ``icd_control`` holds the root-level clock gates, the gates of the control registers
-and of those six store macros among them, and their enable registers. Every unit takes ``rst``, the synchronized reset of its
-domain, active high and synchronous. ``cycle_count`` is a 12-bit free-running counter of
+and of those six store macros among them, and their enable registers. Every unit takes ``rst``,
+the synchronized reset of its domain, active high and synchronous. ``cycle_count`` is a 12-bit free-running counter of
 ``clk`` cycles in ``icd_control`` that starts at zero after reset, and ``frame_phase`` is its low
 three bits. Where a unit works on a block column, LLR or sample ``i`` of the column sits in bits
 ``W*i + W-1`` to ``W*i`` of the bus for items of ``W`` bits.
