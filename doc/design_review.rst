@@ -89,3 +89,40 @@ part), the fixed-point widths, memory capacities, word layouts and port rates, s
 under the corrected schedule, pin counts per edge, macro area (3,134.6 um2), macro and port
 timing, rotator path estimates, and the estimated idle and partial-load power ratios. Insertion
 delay, skew and IR drop could not be judged from the plan and are left to runs.
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1's area and power recovery (the plan's section on the ungated root and
+the idle power, and the scan and clock tree sections) was read once more against the
+requirements and release 1.0's records, before any of it was built. Its cases are numbered R1
+to R5 of this reading, apart from the first reading's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 26 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. With the arrival holding stage behind a gate, the marker pair after idle lands in the port registers at one edge and must move into the holding stage at the next, but an enable registered a cycle ahead can only come from the port registers' valid, so the gate first opens an edge too late.
+     - serious
+     - The port registers and the holding stage's valid and marker bits stay on the root, and the 64 data bits go behind a gate enabled directly by the port registers' valid (and the first holding pair's, so the last pair of a codeword moves on).
+     - ``+test=idle`` (6,000 idle cycles, then a codeword), ``+test=first`` (a marker at the first edge after reset, codewords after 100 and 20 idle cycles), ``+test=framing`` and ``+test=pattern``, every output against the model, on the RTL in both simulators and in sign-off's gate-level runs; the idle power run shows the gate closed (``runs/idle_power_1_1.rst``)
+   * - R2. Moving every control flop that holds its value at idle behind a gate takes in the reset synchronizers and the root-gate enable registers, so a reset asserted at idle never reaches the block, and a closed enable register keeps the arrival gate shut for the next codeword.
+     - serious
+     - The synchronizers, the time base, every root-gate enable register, the port registers, the transmit capture and the AXI slave stay on the root. The control gate opens from the OR of every unit's request a cycle ahead, AXI writes to ``clk`` registers included, and every new gate is open while its domain's reset is asserted.
+     - ``+test=resets`` (``rst_n`` alone and ``axi_rst_n`` alone at idle, accesses during and after each reset) and ``+test=axi`` (accesses under full load), on the RTL and in sign-off's gate-level runs. Both resets together are asserted only under traffic in the bench, never at idle in functional mode, so that case has no committed run.
+   * - R3. Ordering a chain's leaf groups by clock arrival alone scatters a chain of 1,611 flops across about 90 groups and the decoder, and a shift repair margin, not skew, may be what asks for the scan hold buffers. The latch rule also left out the SI hold time, uncertainty and OCV.
+     - serious
+     - A census of release 1.0's hold buffers by class and cause first. Groups are walked along the serpentine by location, and inside a group each hop goes from the later to the earlier arrival at FF in shift. A lockup latch goes only where the shift hold check, with its uncertainty, derates and the flow's margin, still fails.
+     - ``runs/census.rst`` (skew causes every scan hold buffer), ``runs/scan_order.rst``, ``make check_scan`` (all 16 chains and their latches flush), hold at FF in shift in sign-off
+   * - R4. Building the gated trees' last level in LVT inside the tree builder has no check per cell. A trial of 759 swaps took the flow's setup from +10.0 to +9.73 ps on a fresh load, and leaves balanced at SS shift at FF against the SLVT root leaves.
+     - serious
+     - A stage on the routed layout, after the tree and before the leakage recovery, moves one leaf at a time and keeps it only while setup at SS, hold at FF in both modes, insertion and skew hold with the flow's margins, then times everything afresh and sends back any move on a failing path.
+     - The stage's log (cells tried, moved, refused and sent back, ``runs/clock_leaves.rst``), setup at SS and hold at FF in both modes in sign-off, ``make check_clocks``
+   * - R5. Balancing all 16 chains within one flop would move about 566 ``clk`` flops onto the ``axi_clk`` chain.
+     - minor
+     - Only the 15 ``clk`` chains are balanced, and the ``axi_clk`` flops keep the last chain.
+     - ``make check_floorplan`` (chains by clock and length), ``make check_scan``
