@@ -39,6 +39,12 @@ make signoff, clean clone     18cadf6  GDS              +6.4      0         +5.1
 sign-off, release, --record   18cadf6  stopped          -         -         -          -         -      -
 sign-off, record              18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
 sign-off, release             18cadf6  GDS              +6.4      0         +5.1       -         0      20,212.8
+rebuild of release 1.0        bd85f98  GDS              +10.0     0         +7.1       0         0      20,212.8
+scan order after the tree     b453200  GDS              +10.0     0         +7.1       0         0      20,191.1
+clock leaves on release 1.0   e153d03  GDS              +10.0     0         +7.5       -         -      20,212.8
+register polarity, 13 runs    29c66df  synthesis        -         -         -          -         -      19,430.9
+release 1.1 candidate         74516bb  GDS              +10.0     0         +9.3       0         0      20,164.0
+tree skew bound 15 ps         74516bb  detailed route   +12.8     0         +9.3       0         0      20,511.3
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -66,6 +72,16 @@ Records:
 - ``gds_without_stamps.rst``: the GDS written without time stamps, compared with the stamped one
 - ``unit_benches.rst``: the decoder's unit bench in the simulator, the syndrome unit's bench and
   the mutations that each was seen to fail on
+- ``census.rst``: release 1.0's hold buffers by endpoint class and cause, and its inverters after
+  QN, counted on the rebuilt layout of record
+- ``scan_order.rst``: the chains stitched after the clock tree, by leaf group and clock arrival,
+  with lockup latches
+- ``clock_leaves.rst``: the gated trees' leaf buffers moved to LVT one at a time on the routed
+  layout
+- ``inverters_after_qn.rst``: the register polarity attempts in synthesis, none of which stores a
+  complement while every register keeps its name
+- ``tree_skew_bound.rst``: a tighter skew bound on the clock tree, tried on the release 1.1
+  candidate and set aside
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the
@@ -75,3 +91,9 @@ the wider straps, was stopped after 43 minutes with 24 checks passed, gatesim an
 check among them, and two failed: ``ir`` (VDD 2.545%) and ``drc`` (87 markers of M7.W.2, the
 straps over the largest M7 width). The straps went back to 0.544 um (1379bbd), which rebuilds the
 layout of b5fe132.
+
+The rebuild of release 1.0 at bd85f98 gave the layout of record again, 128,226 cells with the
+same routed DEF as before. The rows from it up to the release 1.1 candidate are release 1.1's
+levers, each judged on its own build. The candidate is the three levers that went in together:
+the ungated root in the RTL, the scan order after the tree and the leaf threshold stage. The
+tree skew bound row is the candidate with the bound at 15 ps, judged at detailed routing.
