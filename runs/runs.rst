@@ -93,7 +93,7 @@ straps over the largest M7 width). The straps went back to 0.544 um (1379bbd), w
 layout of b5fe132.
 
 The rebuild of release 1.0 at bd85f98 gave the layout of record again, 128,226 cells with the
-same routed DEF as before. The rows from it up to the release 1.1 candidate are release 1.1's
+flow figures of the release. The rows from it up to the release 1.1 candidate are release 1.1's
 levers, each judged on its own build. The candidate is the three levers that went in together:
 the ungated root in the RTL, the scan order after the tree and the leaf threshold stage. The
 tree skew bound row is the candidate with the bound at 15 ps, judged at detailed routing.
