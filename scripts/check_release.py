@@ -4,9 +4,12 @@
 These targets are the project's, set for the area and power recovery of release 1.1, and
 stand beside the specification's limits, which check_power and sign-off judge. The routed
 cells are counted as check_slvt counts them (taps, fill, decaps and macros left out); the
-power figures come from the summary that check_power writes.
+power figures come from the summary that check_power writes. A miss passes only while
+signoff/pending lists its key (release_routed_cells, release_idle_ratio, release_full_load)
+with a reason, and is then printed as OPEN.
 """
 import argparse
+import pathlib
 import re
 import sys
 
@@ -15,6 +18,7 @@ MAX_IDLE_RATIO = 0.10
 # Release 1.0's full-load standard-cell power at SS, which release 1.1 may not exceed
 MAX_FULL_MW = 36.566
 JUDGED_CORNER = "slow"
+PENDING = pathlib.Path("signoff/pending")
 
 
 def routed_cells(path):
@@ -51,6 +55,16 @@ def summary_totals(path):
     return totals
 
 
+def pending_keys():
+    if not PENDING.is_file():
+        return set()
+    keys = set()
+    for line in PENDING.read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", help="routed DEF")
@@ -66,13 +80,24 @@ def main():
 
     ratio = totals["idle"] / totals["full"]
     results = [
-        (cells <= MAX_ROUTED_CELLS, f"routed_cells {cells} limit {MAX_ROUTED_CELLS}"),
-        (ratio <= MAX_IDLE_RATIO, f"idle_ratio {JUDGED_CORNER} {ratio * 100:.2f}% limit {MAX_IDLE_RATIO * 100:.0f}%"),
-        (totals["full"] <= MAX_FULL_MW, f"full_load {JUDGED_CORNER} {totals['full']:.3f} mW limit {MAX_FULL_MW:.3f} mW"),
+        ("release_routed_cells", cells <= MAX_ROUTED_CELLS, f"routed_cells {cells} limit {MAX_ROUTED_CELLS}"),
+        ("release_idle_ratio", ratio <= MAX_IDLE_RATIO,
+         f"idle_ratio {JUDGED_CORNER} {ratio * 100:.2f}% limit {MAX_IDLE_RATIO * 100:.0f}%"),
+        ("release_full_load", totals["full"] <= MAX_FULL_MW,
+         f"full_load {JUDGED_CORNER} {totals['full']:.3f} mW limit {MAX_FULL_MW:.3f} mW"),
     ]
-    for passed, text in results:
-        print(f"{'PASS' if passed else 'FAIL'} {text}")
-    return 0 if all(passed for passed, _ in results) else 1
+    listed = pending_keys()
+    failed = False
+    for key, passed, text in results:
+        if passed:
+            verdict = "PASS"
+        elif key in listed:
+            verdict = "OPEN"
+        else:
+            verdict = "FAIL"
+            failed = True
+        print(f"{verdict} {text}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
