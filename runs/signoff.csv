@@ -7,17 +7,17 @@ openbill_icd,bench_partial_from_ns,287
 openbill_icd,bench_partial_to_ns,14041
 openbill_icd,bench_workload_from_ns,287
 openbill_icd,bench_workload_to_ns,29470
-openbill_icd,cell_area_um2,20212.8
+openbill_icd,cell_area_um2,20164
 openbill_icd,core_area_um2,38582.6
 openbill_icd,die_area_um2,40689.1
 openbill_icd,die_aspect,1.5
 openbill_icd,excepted_endpoints,4
 openbill_icd,exceptions,9
-openbill_icd,hold_slack_ns,0.005106
+openbill_icd,hold_slack_ns,0.006096
 openbill_icd,max_delays_ns,2.2221
 openbill_icd,period_ns,0.7407
-openbill_icd,power_mw,184.986
-openbill_icd,setup_slack_ns,0.006437
-openbill_icd,synth_cells,106573
-openbill_icd,timed_endpoints,103230
-openbill_icd,wire_length_um,1.10159e+06
+openbill_icd,power_mw,161.704
+openbill_icd,setup_slack_ns,0.01236
+openbill_icd,synth_cells,106165
+openbill_icd,timed_endpoints,103736
+openbill_icd,wire_length_um,1.15221e+06
