@@ -9,8 +9,9 @@ fast corners, the routed netlist, the SPEF, and one SDC for each mode (``func`` 
 What the block does at its ports and registers is specified in *openbill-icd interface*. This page
 gives what the chip needs around it.
 
-The figures here come from the layout of release 1.0, that of ``make final`` on commit 2e22668,
-which the release commit 18cadf6 rebuilds, unless a table names another run.
+The figures here come from the layout of release 1.1, that of ``make final`` on commit 74516bb,
+which the release commit 5b8a170 rebuilds, unless a section or table names another run. The pins,
+outline and supply grid are those of release 1.0.
 
 Pins and layers
 ---------------
@@ -49,8 +50,8 @@ remains comes out of the clock uncertainty of 22 ps for setup and 8 ps for hold,
 cover jitter. Only rising edges clock the block.
 
 Inside the block the insertion delay is at most 380 ps and the skew at most 60 ps on both clocks,
-at every corner and in both modes. At SS the layout of record has 315.8 ps of insertion and 32.4
-ps of skew on ``clk``, and 204.1 ps and 3.9 ps on ``axi_clk`` (``make check_clocks``), where
+at every corner and in both modes. At SS release 1.1's layout has 322.4 ps of insertion and 28.1
+ps of skew on ``clk``, and 212.0 ps and 5.9 ps on ``axi_clk`` (``make check_clocks``), where
 insertion is the latency of the last register to see the edge. In the ``shift`` mode both clocks
 run at 10 ns and are again timed as one source with aligned edges.
 
@@ -184,8 +185,9 @@ Test pins and scan
 =================  ===  =====  ==================================================================
 Pin                Dir  Width  Function
 =================  ===  =====  ==================================================================
-``scan_en``        in   1      shift enable, opens every clock gate through its test enable
-``test_mode``      in   1      bypasses the reset synchronizers and enables ``scan_out``
+``scan_en``        in   1      shift enable, opens the unit and coefficient clock gates
+``test_mode``      in   1      bypasses the reset synchronizers, opens the control, holding and
+                               memory clock gates, and enables ``scan_out``
 ``scan_in``        in   16     chain inputs
 ``scan_out``       out  16     chain outputs, low while ``test_mode`` is low
 =================  ===  =====  ==================================================================
@@ -201,11 +203,11 @@ are 16 chains, and a chain holds flops of one clock only.
 =========  =========  ==========================================
 Chains     Clock      Flops in each
 =========  =========  ==========================================
-0 to 14    clk        1,611 (1,612 in chains 7 and 14)
+0 to 14    clk        1,611 (1,612 in the odd chains and chain 14)
 15         axi_clk    1,007
 =========  =========  ==========================================
 
-The chains hold 25,174 flops. Every scan flop passes its inverted output to the next, so a chain
+The chains hold 25,180 flops and 233 lockup latches. Every scan flop passes its inverted output to the next, so a chain
 inverts once for each flop, and a pattern comes out of a chain of odd length inverted. The chains
 are stitched after clock tree synthesis, by location and clock arrival, and their order is given
 by the flow's chain report (``build/flow/scan_chains.txt``), not by the RTL. Where a hop would
@@ -221,7 +223,7 @@ Power
 The block's supply pins are its M7 straps, one VDD and one VSS strap in each pitch.
 
 ========================  ============================================================
-Supply pins               Layout of record (2e22668)
+Supply pins               Releases 1.0 and 1.1
 ========================  ============================================================
 Layer and direction       M7, north to south over the full height of the die
 Width                     0.544 um, with 0.48 um between a VSS strap and the VDD strap
@@ -252,13 +254,14 @@ the same at both corners and is an estimate.
 =======  ============================  ============================  =====================
 Load     Standard cells at SS (mW)     Standard cells at TT (mW)     Macros (mW, estimate)
 =======  ============================  ============================  =====================
-Full     36.57                         43.47                         117.47
-Partial  14.98                         16.70                         81.79
-Idle     4.16                          3.15                          49.42
+Full     36.27                         43.47                         95.10
+Partial  14.65                         16.64                         46.89
+Idle     3.01                          2.03                          5.84
 =======  ============================  ============================  =====================
 
 At SS (0.63 V, 100 C), the corner of the specification's targets, the partial run's standard-cell
-power is 41.0% of the full run's and the idle run's 11.4%, against limits of 60% and 12%.
+power is 40.4% of the full run's and the idle run's 8.3%, against limits of 60% and 12%
+(release 1.0: 41.0% and 11.4%, ``runs/idle_power_1_1.rst``).
 
 Sign-off's IR check takes the power of the full workload at the corner that the locked limits
 name, adds 2 mW to each SRAM macro, feeds each rail at its feed points and reports the worst
@@ -272,17 +275,20 @@ Fifth whole run                 1379bbd  TT, 0.7 V   2.004% (14.0 mV)  below 2%
 Power and IR checks alone       1379bbd  SS, 0.63 V  2.35% (14.8 mV)   2.15% (13.6 mV)
 Sixth and seventh whole runs    cb5c97c  SS, 0.63 V  1.54% (9.7 mV)    1.44% (9.0 mV)
 Release runs                    2e22668  SS, 0.63 V  1.55% (9.7 mV)    1.44% (9.0 mV)
+Release 1.1 record run          74516bb  SS, 0.63 V  1.50% (9.4 mV)    1.44% (9.1 mV)
 ==============================  =======  ==========  ================  ================
 
 The first two rows are on the earlier grid, with M7 straps every 5.4 um. There the drop at SS lay
 at the check-node memories on the north edge, above the last VDD feed row at y = 150 um, and
 most of it along the M7 straps between that row and the memories, so cb5c97c has twice the
-straps (``runs/ir_and_idle_power.rst``). The layout of record keeps that grid and changes only
+straps (``runs/ir_and_idle_power.rst``). Release 1.0's layout keeps that grid and changes only
 cell thresholds. The release runs on it are ``make signoff``'s whole run and ``signoff run``
 with ``--record`` and with ``--release`` (``runs/signoff_2e22668.rst``). Its worst VDD drop sits
 at a cell on the north edge at (114.6, 161.2) um, its worst VSS drop at a check-node memory at
 (148.4, 153.5) um. Sign-off's power at SS for the whole block on the full workload, macros
-included, is 185.0 mW in those runs (an estimate).
+included, is 185.0 mW in those runs (an estimate). Release 1.1 keeps the grid. In its record run
+the worst drops sit at the same places, and sign-off's power for the whole block is 161.7 mW,
+less because six memories are now clocked only while they are used.
 
 What is open
 ------------
