@@ -1,5 +1,5 @@
-openbill-icd release 1.0
-========================
+openbill-icd releases
+=====================
 
 Release 1.0 is commit 18cadf6. Its layout is the one that ``make final`` first built at commit
 2e22668, the finer leakage recovery on the routed layout of cb5c97c. A clean checkout of the release
@@ -93,3 +93,94 @@ record and every figure above stand:
 - The GDS is written without time stamps, so a rebuild repeats it byte for byte; its geometry
   equals the released GDS's, and sign-off's drc and lvs checks pass on it
   (``runs/gds_without_stamps.rst``); the whole sign-off was not rerun on it.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5b8a170. It recovers area and idle power on release 1.0's block and keeps
+its function, outline, pin sides, macro placement, 16 chains and every limit of the
+specification. Its layout is that of ``make final`` at commit 74516bb, which the release commit
+rebuilds with the same synthesized netlist and routed DEF (their SHA-256 compared). Release 1.0
+stays buildable from 18cadf6.
+
+Four levers were planned. Three went in, and one was recorded as missed:
+
+- The ungated root (RTL, commit a23ee5e). The control registers go behind a control gate opened
+  from every unit's request a cycle ahead, the arrival holding stage's 64 data bits behind a gate
+  on the port registers' valid, and each channel LLR and FFE history memory behind a gate of its
+  own. Every new gate is open while its domain's reset is asserted and under ``test_mode``.
+  Record: ``runs/idle_power_1_1.rst``.
+- The scan order after the clock tree (commit b453200). The chains are stitched after the tree,
+  leaf group by leaf group along release 1.0's serpentine, each group from the later to the
+  earlier clock arrival at FF in shift, with a lockup latch on each hop that still misses the
+  shift hold margin (233). Records: ``runs/census.rst``, ``runs/scan_order.rst``.
+- The gated trees' leaves at LVT (commit e153d03). A stage on the routed layout, before the
+  leakage recovery, moves them one at a time under setup, hold in both modes, insertion and
+  skew. Record: ``runs/clock_leaves.rst``.
+- Inverters after QN. Synthesis stores no register complement while every register keeps its
+  name, in 13 attempts, so the synthesis script is unchanged. Record:
+  ``runs/inverters_after_qn.rst``.
+
+Figures of release 1.1 beside release 1.0's. Release 1.1's sign-off figures come from
+``signoff run --record`` on the candidate's build (SIGNOFF PASS, ``runs/signoff.csv``), and the
+own figures from ``make check_clocks``, ``make check_slvt``, ``make check_power`` and
+``make check_scan`` on the same layout:
+
+=====================================  ==========================  ======================  ======================
+Figure                                 Limit or target             Release 1.0             Release 1.1
+=====================================  ==========================  ======================  ======================
+Setup slack, ``clk`` at SS             0                           +6.4 ps                 +12.4 ps
+Hold slack, every corner and mode      0                           +5.1 ps (shift, FF)     +6.1 ps (shift, FF)
+Insertion delay of ``clk`` at SS       380 ps                      315.8 ps                322.4 ps
+Skew of ``clk`` at SS                  60 ps                       32.4 ps                 28.1 ps
+``axi_clk`` insertion and skew at SS   380 and 60 ps               204.1, 3.9 ps           212.0, 5.9 ps
+SLVT share                             32%                         6.4%                    6.7%
+Full load, standard cells at SS        release 1.0's 36.57 mW      36.57 mW                36.27 mW
+Idle, of the full load at SS           12%, release 1.1 10%        11.4%                   8.3%
+Partial load, of the full load at SS   60%                         41.0%                   40.4%
+Static drop at SS                      2% a rail                   1.545%, 1.436%          1.496%, 1.437%
+Throughput                             256 cycles a codeword       255.91                  255.91
+Latency                                580 cycles                  490                     490
+Coverage, lines and branches           90%                         99.8%, 99.4%            99.8%, 99.4%
+Mutants caught, all and control        26 of 30, 14 of 20          28 of 30, 17 of 20      28 of 30, 16 of 20
+Gate-level runs                        every run                   22 of 22                22 of 22
+Hold buffers, routed                   none set                    8,490                   5,632
+Routed cells                           release 1.1 118,000         128,226                 126,602
+Synthesized cells                      1.5 times 80,000            106,573                 106,165
+=====================================  ==========================  ======================  ======================
+
+What was run for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --record`` ran whole on the candidate's build and gave SIGNOFF PASS, and the release
+commit holds its figures. A fresh clone of the release commit, with ``build/`` a link to a folder
+that started empty and an empty ``HOME``, then ran ``make signoff`` whole, which passed: the whole
+sign-off run gave SIGNOFF PASS with every figure within the record, and every own check passed,
+``make check_release`` with the routed cell count open. ``signoff run --release`` on the same build
+gave SIGNOFF PASS. The layout in that clone was built at commit
+c60932d, whose layout inputs equal the release commit's, and the clone was then brought to the release
+commit, so ``make signoff`` rebuilt nothing. ``signoff run --record`` was not run again after
+``make signoff``, since its record check found the figures unchanged. The three runs are in
+``runs/signoff_1_1.rst``. The hand-off views were rebuilt by ``make handoff`` but not read back by
+hand as release 1.0's were, and the integration notes' timing view tables still give release 1.0's
+views.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The routed cell count, 126,602, misses the release's own 118,000 after three attempts: the scan
+  order (the lever above), register polarity in synthesis, and a 15 ps skew bound on the clock
+  tree (``runs/tree_skew_bound.rst``, 129,353 cells). The census bounds the planned levers at
+  7,872 of the 10,226 cells to remove, and the hold buffers on flop data and macro inputs, which
+  the skew between clock leaves also causes, remain. It stands in ``signoff/pending`` as
+  ``release_routed_cells``.
+- Mutants 97, 98 and 104 are new survivors of sign-off's draw (4, 24 and 100 survived before).
+  Mutant 98 only holds the FFE memories' gates open in reset. 97 and 104 have not been argued,
+  and the locked bench gets no new test in this release.
+- The bench asserts both resets together only under traffic or in test mode, so review case R2
+  of release 1.1 has no committed run with both resets at idle in functional mode.
+- The scan order by clock arrival doubles the chains' wire (144,207 um of hops against
+  69,455 um), which makes the setup repair after stitching harder. An order by location inside
+  each leaf group would likely keep hold and save the wire, and was not tried.
+- The limits of release 1.0 above (typical-only memory views, the drc windows, the OCV in the
+  Liberty checks only, AXI accesses during core reset) still hold.

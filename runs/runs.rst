@@ -45,6 +45,9 @@ clock leaves on release 1.0   e153d03  GDS              +10.0     0         +7.5
 register polarity, 13 runs    29c66df  synthesis        -         -         -          -         -      19,430.9
 release 1.1 candidate         74516bb  GDS              +10.0     0         +9.3       0         0      20,164.0
 tree skew bound 15 ps         74516bb  detailed route   +12.8     0         +9.3       0         0      20,511.3
+sign-off, record, candidate   74516bb  GDS              +12.4     0         +6.1       -         0      20,164.0
+make signoff, clean clone     5b8a170  GDS              +12.4     0         +6.1       0         0      20,164.0
+sign-off, release             5b8a170  GDS              +12.4     0         +6.1       -         0      20,164.0
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -63,7 +66,9 @@ Records:
 - ``signoff_whole_7.rst``: the sixth and seventh whole sign-off runs, on the layout of cb5c97c
 - ``signoff.csv``: the figures of the record run on the release build of 18cadf6, written by
   ``signoff run --record``
-- ``reports/``: the power summary of the project's own check (make power on the layout of 2e22668)
+- ``reports/``: the power summary of the project's own check (make power in ``make signoff`` on
+  release 1.1's build; release 1.0's, on the layout of 2e22668, is kept as
+  ``tests/cases/power_summary_release_1_0.rpt``)
 - ``idle_power_breakdown.rst``: the idle and full runs' power by clock gate, tree level, cell
   class and threshold, and the levers on the idle ratio
 - ``handoff_reading.rst``: the hand-off views read back as a user would
@@ -82,6 +87,9 @@ Records:
   complement while every register keeps its name
 - ``tree_skew_bound.rst``: a tighter skew bound on the clock tree, tried on the release 1.1
   candidate and set aside
+- ``idle_power_1_1.rst``: release 1.1's idle power by gate, with every new gate closed at idle
+- ``signoff_1_1.rst``: the record run on the candidate, ``make signoff`` from a clean checkout of
+  the release commit, and the release run
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the

@@ -9,74 +9,90 @@ with an AXI4-Lite control port at 675 MHz.
 
 ![Floorplan of the routed layout](doc/layout.png)
 
-The design is **signed off** at release 1.0: `make signoff`, run whole from a clean checkout of
-the release commit 18cadf6, passed, with the whole `signoff` run giving SIGNOFF PASS and every
-one of the project's own checks passing, and `signoff run --release` on the same build passed
-([doc/release.rst](doc/release.rst)). The full design at `BLOCKS_PER_CYCLE = 2` is synthesized,
-placed, routed, recovered for leakage and streamed to GDS, and the RTL is frozen.
+Release 1.0 (commit 18cadf6) is **signed off**: `make signoff` from a clean checkout passed, with
+SIGNOFF PASS, and `signoff run --release` passed on the same build. Release 1.1 (commit 5b8a170)
+recovers area and idle power on the same outline, pins, macro placement and 16 chains. It is
+**signed off**: `make signoff` from a clean checkout of 5b8a170 passed, with SIGNOFF PASS and every
+own check, and `signoff run --release` passed on the same build (runs/signoff_1_1.rst). Its routed
+cell count misses the release's own target and stays open (below). The release notes are in
+[doc/release.rst](doc/release.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 2372453 (the last RTL change, an assertion in the output unit that
-changes no logic). The outline from the frozen netlist, at 3:2 and 56% starting utilization, is
-a die of 247.05 x 164.70 um with a core of 240.57 x 160.38 um (55.6% at start, the rows rounded
-up). The outline is one of the locked limits' goals, and the floorplan script takes it as
-numbers, so a later netlist changes the utilization and not the outline. From here on an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 2372453 for release 1.0. Release 1.1 changes it once, with its reason
+from the idle power breakdown (runs/idle_power_breakdown.rst): commit a23ee5e puts the control
+registers, the arrival holding stage's data and six memories behind new clock gates (bf21a13
+rewords its comments). The outline, a die of 247.05 x 164.70 um with a core of 240.57 x 160.38 um,
+is one of the locked limits' goals and the floorplan script takes it as numbers, so a new netlist
+changes the utilization and not the outline.
 
 ## Targets and results
 
-The layout of record is that of `make final` at commit 2e22668 (the finer leakage recovery on
-the routed layout of cb5c97c), which the release commit 18cadf6 rebuilds from a clean checkout,
-byte for byte but for the GDS's date stamps (later commits write the GDS without stamps, and
-it then repeats too; [runs/gds_without_stamps.rst](runs/gds_without_stamps.rst)). Sign-off figures come from the whole `signoff` run
-of `make signoff` on the release commit and the `--record` and `--release` runs after it
-([runs/signoff_2e22668.rst](runs/signoff_2e22668.rst)); flow, clock, SLVT and power figures from
-the project's own checks in the same `make signoff`. Corners: slow (SS, 0.63 V, 100 C), typical
-and fast, with extracted parasitics, 5% OCV and the specification's uncertainty. Sign-off judges
-power and static IR drop at SS.
+Release 1.1's layout is that of `make final` at commit 74516bb (the three levers together), which
+the release commit 5b8a170 rebuilds with the same synthesized netlist and routed DEF. Its sign-off
+figures come from `signoff run --record` on that layout (runs/signoff.csv), repeated by the whole run of `make signoff` on the release commit; flow,
+clock, SLVT and power figures from the project's own checks on it. Release 1.0's figures are those
+of its release runs (runs/signoff_2e22668.rst). Corners: slow (SS, 0.63 V, 100 C), typical and
+fast, with extracted parasitics, 5% OCV and the specification's uncertainty. Sign-off judges power
+and static IR drop at SS.
 
-| Target | Limit | Result | State |
+| Target | Limit | Release 1.0 | Release 1.1 | State |
+|---|---|---|---|---|
+| Core clock `clk` | 740.7 ps | setup +6.4 ps (sign-off), +10.0 ps (flow) | setup +12.4 ps at SS (sign-off), +10.0 ps (flow) | met |
+| AXI clock `axi_clk`, synchronous 2:1 | 1481.4 ps | no failing path | no failing path | met |
+| Hold, every corner and mode | 8 ps uncertainty | +5.1 ps (shift, FF) | +6.1 ps (shift, FF), +9.2 ps (func, FF) in sign-off | met |
+| Modes | `func`, `shift` at 10 ns | both timed | both timed in sign-off's slack check | met |
+| Insertion delay, both clocks | at most 380 ps | `clk` 315.8 ps, `axi_clk` 204.1 ps | `clk` 322.4 ps (348.5 ps latest late arrival), `axi_clk` 212.0 ps at SS (`make check_clocks`) | met |
+| Skew, both clocks | at most 60 ps | `clk` 32.4 ps, `axi_clk` 3.9 ps | `clk` 28.1 ps, `axi_clk` 5.9 ps at SS | met |
+| SLVT share | at most 32% | 6.4% | 6.7% of 126,602 cells (`make check_slvt`) | met |
+| Throughput, every codeword through pass two | at most 256 cycles per codeword | 255.91 | 255.91 (`+test=workload`) | met |
+| Latency, last pair to last word | at most 580 cycles | 490 | 490 (`+test=latency`) | met |
+| Standard-cell power at idle | at most 12% of full load at SS | 11.4% (4.16 of 36.57 mW) | 8.3% (3.01 of 36.27 mW); 4.7% at TT (`make check_power`) | met |
+| Standard-cell power at partial load | at most 60% of full load at SS | 41.0% | 40.4% (14.65 of 36.27 mW) | met |
+| Static IR drop | at most 2% per rail, at SS | VDD 1.55%, VSS 1.44% | VDD 1.50% (9.4 mV), VSS 1.44% (9.1 mV) (sign-off, 712 feed points a rail) | met |
+| Outline | 3:2 at 56% starting utilization | die 247.05 x 164.70 um | unchanged, 60.8% routed (sign-off's goals check) | met, frozen |
+| Pin sides, macro placement, layers | the plan's floorplan, M1 to M7 | floorplan check passes | floorplan check passes; signals on M2 to M7, supply pins M7 | met |
+| Router violations | none | 0 | 0 markers (flow); sign-off's routing check passes | met |
+| DRC and LVS | clean | pass | sign-off's drc (85 of 425 windows judged) and lvs checks pass | met |
+| Planned size | about 80,000 cells | 106,573 synthesized, 128,226 routed | 106,165 synthesized (sign-off's size check allows 1.5 times the plan), 126,602 routed | over the plan, see runs |
+| Bench on the RTL and the routed netlist | every run passes | 11 of 11, gate-level 22 of 22 | 11 of 11 runs in both simulators; gate-level 22 of 22 in sign-off's gatesim | met |
+| Coverage | 90% of lines and branches | 99.8%, 99.4% | 99.8% of lines, 99.4% of branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30 (93.3%), 16 of 20 in control (80%) | met |
+| Routed netlist against the RTL | proved equal | proved | proved, scan held off (`make check_equivalence`), and sign-off's equiv and rtl checks | met |
+| Scan shift, 16 chains | every chain flushes | 16 chains, 25,174 flops | 16 chains, 25,180 flops and 233 lockup latches (`make check_scan`) | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS with `--record` on the candidate; SIGNOFF PASS in `make signoff` and with `--release`, on 5b8a170 | met |
+
+Release 1.1 has targets of its own, which stand beside the specification's limits
+(`make check_release`, in `make signoff`):
+
+| Release 1.1 target | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|
-| Core clock `clk` | 740.7 ps | setup slack +6.4 ps at SS (sign-off), +10.0 ps (flow) | met |
-| AXI clock `axi_clk`, synchronous 2:1 | 1481.4 ps | in the same runs, no failing path | met |
-| Hold, every corner | 8 ps uncertainty | slack +5.1 ps (shift, FF) and +6.8 ps (func, FF) in sign-off, +7.1 ps (flow) | met |
-| Modes | `func`, `shift` at 10 ns | sign-off's slack check in both | met |
-| Insertion delay, both clocks | at most 380 ps | `clk` 315.8 ps (341.0 ps on the latest late arrival, with OCV), `axi_clk` 204.1 ps at SS (`make check_clocks`) | met |
-| Skew, both clocks | at most 60 ps | `clk` 32.4 ps, `axi_clk` 3.9 ps at SS (`make check_clocks`) | met |
-| SLVT share | at most 32% | 6.4% of 128,226 cells (`make check_slvt`) | met |
-| Throughput, every codeword through pass two | at most 256 cycles per codeword | 255.91 (`+test=workload`, 152 codewords) | met |
-| Latency, last pair to last word | at most 580 cycles | 490 (`+test=latency`) | met |
-| Standard-cell power at idle | at most 12% of full load at SS | 11.4% (4.16 of 36.57 mW); 7.2% at TT (`make check_power`) | met |
-| Standard-cell power at partial load | at most 60% of full load at SS | 41.0% (14.98 of 36.57 mW); 38.4% at TT | met |
-| Static IR drop | at most 2% per rail, at SS | VDD 1.55% (9.7 mV), VSS 1.44% (9.0 mV) at SS (sign-off, 712 feed points a rail) | met |
-| Outline | 3:2 at 56% starting utilization | die 247.05 x 164.70 um (40,689 um2, sign-off's goals check), core 240.57 x 160.38 um, 55.6% at start, 60.9% routed | met, frozen |
-| Pin sides, macro placement, layers | the plan's floorplan, M1 to M7 | floorplan check passes; signals on M2 to M7, supply pins M7 | met |
-| Router violations | none | 0 markers (flow); sign-off's routing check passes | met |
-| DRC and LVS | clean | sign-off's drc (85 of 425 windows judged) and lvs checks pass | met |
-| Planned size | about 80,000 cells | 106,573 synthesized (sign-off's size check allows 1.5 times the plan), 128,226 routed | over the plan, see runs |
-| Bench on the RTL and the routed netlist | every run passes | 11 of 11 runs on the RTL; gate-level 22 of 22 in sign-off's gatesim | met |
-| Memories never read and written at one address in one cycle | none | no collision in any bench or gate-level run (`make check_memory_models` for the check itself) | met |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | met |
-| Routed netlist against the RTL | proved equal | proved, scan held off (`make check_equivalence`) and by sign-off's equivalence check | met |
-| Scan shift, 16 chains | every chain flushes | all 16 chains, 25,174 flops (`make check_scan`) | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` and with `--release`, on the release commit | met |
+| Routed cells at most 118,000 | 128,226 | 126,602 | open, listed in signoff/pending |
+| Idle at most 10% of full load at SS | 11.4% | 8.3% | met |
+| Full-load standard-cell power no higher than release 1.0's | 36.57 mW | 36.27 mW | met |
+| Setup and hold closed with uncertainty, derates and guard bands unchanged | +6.4 / +5.1 ps | +12.4 / +6.1 ps | met |
+| Insertion and skew with the new gates and latches | 315.8 / 32.4 ps | 322.4 / 28.1 ps | met |
 
 ## What is open
 
+- The routed cell count, 126,602, misses release 1.1's 118,000. The census of release 1.0
+  (runs/census.rst) bounds the two planned levers at 7,872 of the 10,226 cells: the scan order
+  after the clock tree took the hold buffers on scan inputs from 3,271 to 632 but added repair
+  cells and 233 lockup latches (runs/scan_order.rst), synthesis stores no register complement
+  while every register keeps its name (runs/inverters_after_qn.rst), and a tighter tree skew
+  bound gave 129,353 (runs/tree_skew_bound.rst). The hold buffers on flop data and macro inputs
+  remain.
 - `make power` takes about an hour, so the power check runs in `make signoff` and by hand, not
   in CI.
-- The sign-off drc check judges 85 of 425 windows, and 78,545 markers in 12 rules of the stock
-  cell and memory blocks are not judged.
+- The sign-off drc check judges 85 of 425 windows, and 80,753 markers in 13 rules that stock
+  cell and memory blocks also break are not judged.
 - The SRAM macros have typical views only, so their timing, their power and every drop figure
   are estimates. The power figures leave out glitches.
-- Surviving mutants 4, 24, 100, 102 and 106 cannot change an output (4, 24 and 106 only at C = 2);
-  the run record on the bench argues each.
-- The cell count lies well above the plan's estimate at every lane count; the trial synthesis
-  record gives the causes (about one inverter for each QN-only flop, and the canceller at full
-  precision). On the first routed layout about half of the 8,399 hold buffers (4,010) fed scan
-  inputs.
+- Mutants 4, 24, 97, 98, 100 and 104 survive sign-off's draw. Mutant 98 holds the FFE memories'
+  gates open in reset, which changes power and no output; 97 and 104 are new in this draw and
+  have not been argued; the bench is locked, so none has a better test yet.
+- The bench asserts both resets together only under traffic or in test mode, never at idle in
+  functional mode, so that case of the release 1.1 review (R2) has no committed run.
 - The Liberty views carry the block's 5% OCV in their checks only; the chip derates the delay
   arcs and balances against the derated insertion as the integration notes say.
 - During core reset the AXI port still completes accesses to `clk`-domain registers, with
@@ -86,12 +102,14 @@ power and static IR drop at SS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks, the memory models' collision check, the unit benches, the flow through detailed routing and leakage recovery, equivalence of the routed netlist, the scan shift, the routed results, the feed points, the SLVT share, the floorplan check and the early sign-off on the placed layout, each own check with its bad case (the unit benches' failing cases are in runs/unit_benches.rst) |
-| `make flow` | synthesis, floorplan, macros, pins, grid, scan, placement, clock trees, repair, routing and leakage recovery |
+| `make ci` | the test command: sign-off's function checks, the memory models' collision check, the unit benches, the flow through detailed routing and leakage recovery, equivalence of the routed netlist, the scan shift, the routed results, the feed points, the SLVT share, the floorplan check and the early sign-off on the placed layout, each own check with its bad case, and the bad case of the release targets' check (the unit benches' failing cases are in runs/unit_benches.rst) |
+| `make flow` | synthesis, floorplan, macros, pins, grid, scan swap, placement, clock trees, scan chains, repair, routing, the gated trees' leaves at LVT and leakage recovery |
 | `make final` | fill, GDS and the hand-off views (netlist, LEF, SPEF, Liberty per corner, SDC per mode) |
 | `make handoff` | gathers the hand-off views in `build/handoff` with a manifest: GDS, LEF, Liberty at the slow, typical and fast corners (each from a session of its own), netlist, SPEF, stand-alone SDCs of `func` and `shift` (the sign-off helper's reference registers written in) and the power reports of the full, partial and idle runs; each SDC must time exactly as the committed one (`make check_handoff_sdc`) |
-| `make signoff` | from a clean checkout, builds the level to GDS, stopping at a failure there; then starts the whole `signoff run` in the background (only SIGNOFF PASS passes) and runs `make handoff`, `check_clocks`, `check_slvt`, `check_power`, `check_scan`, `check_xstate` (the four-state run from reset), `check_memory_models`, `check_equivalence`, `check_floorplan` and `check_feed_points`, each whatever the others gave, and fails at the end with the list of failures. There is one level, so its own timing is the flat timing |
+| `make signoff` | from a clean checkout, builds the level to GDS, stopping at a failure there; then starts the whole `signoff run` in the background (only SIGNOFF PASS passes) and runs `make handoff`, `check_clocks`, `check_slvt`, `check_power`, `check_release`, `check_scan`, `check_xstate` (the four-state run from reset), `check_memory_models`, `check_equivalence`, `check_floorplan` and `check_feed_points`, each whatever the others gave, and fails at the end with the list of failures. There is one level, so its own timing is the flat timing |
 | `make check_clocks` | insertion delay and skew at every corner and mode |
+| `make check_release` | release 1.1's own targets: routed cells, idle ratio and full-load power at SS; a miss passes only while signoff/pending lists it |
+| `make census` | hold buffers by endpoint class and cause, and inverters after QN, on the routed layout |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `make check_equivalence` | proves the routed netlist equal to the RTL, scan held off |
 | `make check_memory_models` | runs the register-file model on its own, reading and writing at different addresses, in both simulators; its bad case reads and writes one address in one cycle, which the models stop in every bench run |
@@ -120,6 +138,6 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 - [doc/interface.rst](doc/interface.rst): ports, registers, framing, resets and access rules
 - [doc/units.rst](doc/units.rst): the port lists between units
 - [doc/integration.rst](doc/integration.rst): what the chip needs to know
-- [doc/release.rst](doc/release.rst): release 1.0, its figures and what was and was not run
+- [doc/release.rst](doc/release.rst): releases 1.0 and 1.1, their figures and what was and was not run
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and what covers each case
 - [runs/](runs/runs.rst): the table of runs and a record of each run that decided something
