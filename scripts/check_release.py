@@ -9,37 +9,16 @@ signoff/pending lists its key (release_routed_cells, release_idle_ratio, release
 with a reason, and is then printed as OPEN.
 """
 import argparse
-import pathlib
-import re
 import sys
+
+from check_flow_results import pending_keys
+from check_slvt import threshold_counts
 
 MAX_ROUTED_CELLS = 118000
 MAX_IDLE_RATIO = 0.10
 # Release 1.0's full-load standard-cell power at SS, which release 1.1 may not exceed
 MAX_FULL_MW = 36.566
 JUDGED_CORNER = "slow"
-PENDING = pathlib.Path("signoff/pending")
-
-
-def routed_cells(path):
-    count = 0
-    in_components = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                in_components = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                return count
-            match = re.match(r"\s*-\s+\S+\s+(\S+)", line) if in_components else None
-            if not match:
-                continue
-            cell = match.group(1)
-            if "TAP" in cell or "FILL" in cell or "DECAP" in cell:
-                continue
-            if re.search(r"_ASAP7_75t_(SL|L|R)$", cell):
-                count += 1
-    raise ValueError(f"{path}: no complete COMPONENTS section")
 
 
 def summary_totals(path):
@@ -55,16 +34,6 @@ def summary_totals(path):
     return totals
 
 
-def pending_keys():
-    if not PENDING.is_file():
-        return set()
-    keys = set()
-    for line in PENDING.read_text().splitlines():
-        if line.strip() and not line.lstrip().startswith("#"):
-            keys.add(line.split()[0])
-    return keys
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", help="routed DEF")
@@ -72,7 +41,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        cells = routed_cells(args.def_file)
+        cells = sum(threshold_counts(args.def_file).values())
         totals = summary_totals(args.summary)
     except (OSError, ValueError) as error:
         print(f"check_release: FAIL {error}")

@@ -9,8 +9,8 @@ import sys
 LIMIT_PCT = 32.0
 
 
-def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.def"
+def threshold_counts(path):
+    """Standard cells of each threshold in the DEF's COMPONENTS section."""
     counts = {"SL": 0, "L": 0, "R": 0}
     in_components = False
     with open(path) as handle:
@@ -19,7 +19,7 @@ def main():
                 in_components = True
                 continue
             if line.startswith("END COMPONENTS"):
-                break
+                return counts
             match = re.match(r"\s*-\s+\S+\s+(\S+)", line) if in_components else None
             if not match:
                 continue
@@ -29,6 +29,15 @@ def main():
             flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
             if flavour:
                 counts[flavour.group(1)] += 1
+    raise ValueError(f"{path}: no complete COMPONENTS section")
+
+
+def main():
+    path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.def"
+    try:
+        counts = threshold_counts(path)
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_slvt: FAIL {error}")
     total = sum(counts.values())
     if total == 0:
         sys.exit(f"{path}: no standard cell found")
