@@ -10,8 +10,9 @@ What the block does at its ports and registers is specified in *openbill-icd int
 gives what the chip needs around it.
 
 The figures here come from the layout of release 1.1, that of ``make final`` on commit 74516bb,
-which the release commit 5b8a170 rebuilds, unless a section or table names another run. The pins,
-outline and supply grid are those of release 1.0.
+which the release commit 5b8a170 rebuilds, unless a section or table names another run. The
+outline and supply grid are those of release 1.0, and the pins keep its edges and layers (section
+Pins and layers).
 
 Pins and layers
 ---------------
@@ -19,8 +20,8 @@ Pins and layers
 The block's own wires stay on M2 to M7, and the LEF blocks M1 to M7 over the whole outline. M8 and
 M9 are free for the chip, which can route and strap over the block. Signal pins sit on the die
 edge, on M4 along the west and east edges and on M5 along the north and south edges. The positions
-below are read from the LEF of the layout of record, with the origin at the lower-left corner of
-the die.
+below are the pin centres, read from the LEF that ``make handoff`` wrote for release 1.1 at commit
+5b8a170, with the origin at the lower-left corner of the die.
 
 =================================================  =====  =====  ===================
 Pins                                               Edge   Layer  Position (um)
@@ -30,10 +31,17 @@ Pins                                               Edge   Layer  Position (um)
 ``fe_valid``, ``fe_cw_start``, ``fe_ffe``          west   M4     y = 66.0 to 67.6
 ``tx_valid``, ``tx_symbol``                        west   M4     y = 67.7 to 68.1
 ``fe_eq``                                          west   M4     y = 97.4 to 98.8
-``pcs_*``                                          east   M4     y = 41.2 to 54.5
-``scan_en``, ``test_mode``                         south  M5     x = 126.5 to 127.6
+``pcs_*``                                          east   M4     y = 41.2 to 45.2
+``scan_en``, ``test_mode``                         south  M5     x = 126.5 to 127.5
 ``scan_in``, ``scan_out``                          south  M5     x = 10.8 to 237.3
 =================================================  =====  =====  ===================
+
+Release 1.1 keeps release 1.0's edges, layers and pin groups, but the pin placer ordered the pins
+within each group afresh for the new netlist. The PCS pins now end at y = 45.2 um rather than
+54.5 um, ``clk`` and ``rst_n`` have changed places (``clk`` is at x = 118.86 um and ``rst_n`` at
+118.96 um), and most data pins stand elsewhere along their edge. Only the scan and test pins are
+where they were. A chip floorplan made from release 1.0's LEF must therefore take the new one
+(``runs/handoff_reading.rst``).
 
 The block must be placed unrotated, with its west edge against the DSP front end. The supply grid
 below needs that orientation too.
