@@ -122,8 +122,9 @@ The Liberty views hold the block as one cell, ``openbill_icd``, at the slow, typ
 corners, in the functional mode. They were written from the routed block with its functional
 SDC, less the ``set_driving_cell`` line, so every arc starts at the block's pin and the chip's
 own drivers and loads apply. Each port's arcs count against the ``clk`` or ``axi_clk`` pin with
-the block's insertion delay inside them. The figures below are from the views of the layout of
-commit 2e22668 (``runs/handoff_reading.rst``).
+the block's insertion delay inside them. The figures below are from the views that ``make
+handoff`` wrote for release 1.1 at commit 5b8a170, read back under a small top and beside the
+routed block (``runs/handoff_reading.rst``).
 
 The block is timed with 5% OCV (``set_timing_derate -early 0.95`` and ``-late 1.05`` in its
 SDC). The tool that writes the views puts those derates into the timing checks and leaves them
@@ -146,24 +147,25 @@ A chip that derates by library cell gives the block the same factors as cell del
     set_timing_derate -cell_delay -late 1.05 [get_lib_cells */openbill_icd]
 
 The block must never get a ``-cell_check`` derate, since its checks would then carry the OCV
-twice, and the hold checks would come out optimistic (by 8.4 ps at ``fe_eq[0]`` at the slow
+twice, and the hold checks would come out optimistic (by 7.2 ps at ``fe_eq[0]`` at the slow
 corner). A chip that runs with another OCV than 5% takes its own factors for the delay arcs. The
 checks keep the block's 5%.
 
-Read with these derates, the views give the routed block's own slack to within 0.5 ps, on the
-pessimistic side. Without them the clock-to-output arcs are 11 to 19 ps optimistic in both setup
-and hold. The table gives the slack of ``pcs_data[0]`` with an output delay of 0 and 5 fF against
-the ``clk`` pin, in ps:
+Read with these derates, the views give the routed block's own slack to within 0.35 ps. Setup
+comes out pessimistic by that much at most, and hold equals the block's to the 0.01 ps of the
+views' tables (fast corner 0.13 ps pessimistic). Without the derates the clock-to-output arcs
+are 12 to 21 ps optimistic in both setup and hold. The table gives the slack of ``pcs_data[0]``
+with an output delay of 0 and 5 fF against the ``clk`` pin, in ps:
 
 =======  =====  =============  ===========  ==================
 Corner   Check  Routed block   View alone   View with derates
 =======  =====  =============  ===========  ==================
-slow     setup  313.53         332.40       313.09
-slow     hold   339.51         357.61       339.33
-typical  setup  414.28         428.39       413.87
-typical  hold   254.37         268.15       254.34
-fast     setup  468.89         480.66       468.76
-fast     hold   207.74         218.96       207.61
+slow     setup  274.16         295.00       273.82
+slow     hold   373.13         393.19       373.13
+typical  setup  390.66         405.95       390.32
+typical  hold   275.28         290.19       275.28
+fast     setup  454.06         466.52       453.91
+fast     hold   221.66         233.61       221.53
 =======  =====  =============  ===========  ==================
 
 The insertion delay that the views give at each clock pin (``min_clock_tree_path`` and
@@ -175,10 +177,21 @@ clock tree must be balanced against the derated figures, which are the earliest 
 =======  ==================  ==================  ==================  ==================
 Corner   ``clk``, view       ``clk``, derated    ``axi_clk``, view   ``axi_clk``, derated
 =======  ==================  ==================  ==================  ==================
-slow     248.8 to 296.5      236.3 to 311.3      161.3 to 174.7      153.3 to 183.4
-typical  188.6 to 226.9      179.1 to 238.2      125.9 to 136.0      119.6 to 142.8
-fast     156.0 to 190.4      148.2 to 199.9      105.5 to 116.6      100.3 to 122.5
+slow     257.4 to 301.5      244.6 to 316.6      168.3 to 184.1      159.8 to 193.3
+typical  195.2 to 230.3      185.4 to 241.9      131.1 to 143.7      124.6 to 150.9
+fast     161.1 to 192.6      153.0 to 202.3      109.1 to 122.7      103.6 to 128.9
 =======  ==================  ==================  ==================  ==================
+
+Release 1.1's layout puts the latest derated insertion at the slow corner 5.3 ps later
+on ``clk`` and 9.9 ps later on ``axi_clk`` than release 1.0's views did (311.3 and 183.4 ps), and
+the earliest 8.3 and 6.5 ps later. These figures lie below the insertion in section Clocks, which
+counts the BUFx2 that the block's constraints put on each clock pin (28 to 30 ps on ``clk`` at
+the slow corner) and takes the mean of each register's early and late arrival. The views start at
+the pin and leave the driver to the chip.
+
+The clock pins' capacitance in the views is the upper end of the routed clock net from the pin to
+the first buffer of the tree: 5.79 fF on ``clk`` and 6.64 fF on ``axi_clk`` at the slow corner,
+5.98 and 6.84 fF at the typical one, and 6.28 and 7.13 fF at the fast one.
 
 The views hold the functional mode with scan held off, so ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out`` have no arcs, and the chip must time scan from the shift-mode SDC on
