@@ -181,7 +181,7 @@ Constraints
 
 ``make handoff`` wrote the stand-alone SDCs and compared each with the committed SDC on the
 hand-off netlist and SPEF (``make check_handoff_sdc``), in the release build. Its reports were
-read here. With the slow, typical and fast corners loaded the helper picked
+read here. With the slow, typical and fast corners loaded ``at_mean_arrival`` picked
 ``u_decoder.u_app_file.g_column[6].values[137]`` for ``clk`` (mean arrival 306.1, 229.0 and 187.8
 ps) and ``u_axi_regs.coef_word[25][21]`` for ``axi_clk`` (209.8, 158.2 and 130.8 ps), in both
 modes. Neither copy has a ``source`` line, and each read without a warning here as well. The
