@@ -48,6 +48,7 @@ tree skew bound 15 ps         74516bb  detailed route   +12.8     0         +9.3
 sign-off, record, candidate   74516bb  GDS              +12.4     0         +6.1       -         0      20,164.0
 make signoff, clean clone     5b8a170  GDS              +12.4     0         +6.1       0         0      20,164.0
 sign-off, release             5b8a170  GDS              +12.4     0         +6.1       -         0      20,164.0
+rebuild of release 1.0        18cadf6  GDS              +10.0     0         +7.1       0         0      20,212.8
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -90,6 +91,8 @@ Records:
 - ``idle_power_1_1.rst``: release 1.1's idle power by gate, with every new gate closed at idle
 - ``signoff_1_1.rst``: the record run on the candidate, ``make signoff`` from a clean checkout of
   the release commit, and the release run
+- ``release_1_0_rebuild.rst``: release 1.0 rebuilt from its commit after release 1.1, against its
+  records and its layout picture
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the
