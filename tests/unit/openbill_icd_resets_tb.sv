@@ -651,6 +651,7 @@ module openbill_icd_resets_tb;
       int   order;
       logic loose_pair;
       logic first_corrupt;
+      logic minimum_length;
       logic pending_response;
       logic [1:0] ctrl_value;
       int   idle_cycles;
@@ -667,6 +668,7 @@ module openbill_icd_resets_tb;
 
       order = round % 3;
       loose_pair = (round / 3) % 2 == 1;
+      minimum_length = round >= 3;
       first_corrupt = round % 2 == 0;
       pending_response = round >= 1 && round <= 3;
       ctrl_value = 2'(round % 3);
@@ -723,24 +725,30 @@ module openbill_icd_resets_tb;
       end
       repeat (idle_cycles) @(negedge clk);
 
-      // Pin times from an axi_clk edge: falls within one axi_clk period, each reset held past
-      // its minimum, releases in the round's order
+      // Pin times from an axi_clk edge: falls within one axi_clk period, each reset held for at
+      // least its minimum, releases in the round's order
       @(posedge axi_clk);
       core_fall = clear_of_edges($urandom_range(3, AXI_PERIOD - 3));
       axi_fall = clear_of_edges($urandom_range(3, AXI_PERIOD - 3));
       base = maximum(core_fall + 8 * CLK_PERIOD, axi_fall + 4 * AXI_PERIOD) + $urandom_range(0, 6 * CLK_PERIOD);
       case (order)
         CORE_FIRST: begin
-          core_rise = base;
-          axi_rise = base + CLK_PERIOD * $urandom_range(1, 12) + $urandom_range(0, CLK_PERIOD - 1);
+          core_rise = minimum_length ? core_fall + 8 * CLK_PERIOD : base;
+          axi_rise = maximum(core_rise, axi_fall + 4 * AXI_PERIOD) + CLK_PERIOD * $urandom_range(1, 12)
+                   + $urandom_range(0, CLK_PERIOD - 1);
         end
         AXI_FIRST: begin
-          axi_rise = base;
-          core_rise = base + CLK_PERIOD * $urandom_range(32, 44) + $urandom_range(0, CLK_PERIOD - 1);
+          axi_rise = minimum_length ? axi_fall + 4 * AXI_PERIOD : base;
+          core_rise = axi_rise + CLK_PERIOD * $urandom_range(32, 44) + $urandom_range(0, CLK_PERIOD - 1);
         end
         TOGETHER: begin
-          core_rise = base + CLK_PERIOD;
-          axi_rise = core_rise + $urandom_range(0, 2 * CLK_PERIOD - 80) - (CLK_PERIOD - 40);
+          if (minimum_length) begin
+            core_rise = core_fall + 8 * CLK_PERIOD;
+            axi_rise = axi_fall + 4 * AXI_PERIOD;
+          end else begin
+            core_rise = base + CLK_PERIOD;
+            axi_rise = core_rise + $urandom_range(0, 2 * CLK_PERIOD - 80) - (CLK_PERIOD - 40);
+          end
         end
         default: begin
           $fatal(1, "FAIL openbill_icd_resets_tb: release order %0d", order);
@@ -749,6 +757,11 @@ module openbill_icd_resets_tb;
       core_rise = clear_of_edges(core_rise);
       axi_rise = clear_of_edges(axi_rise);
       order_text = order == CORE_FIRST ? "rst_n released first" : order == AXI_FIRST ? "axi_rst_n released first" : "released together";
+      if (minimum_length && order == TOGETHER) begin
+        order_text = {order_text, ", both held for their minimum"};
+      end else if (minimum_length) begin
+        order_text = {order_text, ", the first released held for its minimum"};
+      end
       first_text = first_corrupt ? "through pass two" : "in pass one";
       if (loose_pair) begin
         first_text = {first_text, ", a pair dropped before it"};
