@@ -176,13 +176,19 @@ and fails on the current RTL at its first check. ``ID`` reads 0x1CD00201 (2 bloc
 one iteration), and the bench expects 0x1CD00803, because it was written when the lane count was
 planned at 8. Run again with ``+verilator+error+limit+100000``, it reports only that one error
 (BENCH FAIL 1 errors): every codeword, status and latency check passes, with a latency of 487
-cycles alone and 501 at full load, and 256 cycles per codeword. Its closing line is also
-``BENCH PASS``, which ``tests/unit/run.sh`` does not read as a pass. The bench is kept as it is
-and stays a miss until its ``ID`` check follows the lane count.
+cycles alone and 501 at full load, and 256 cycles per codeword. Its closing line was also
+``BENCH PASS``, which ``tests/unit/run.sh`` does not read as a pass.
+
+The bench now takes the lane count as a parameter, passes it to the block, and expects the
+``ID`` register's lane count and iteration limit from it by the specification's table (1
+iteration at 2 lanes, 2 at 4, 3 at 8). Its closing lines follow the other unit benches, and
+``tests/unit/run.sh`` builds and runs it with them. Run alone through ``run.sh`` at 2 lanes, it
+passed with its 27 codewords in 2 min 45 s, most of it the build. The failing run above is the
+case where its ``ID`` check was seen to fail. Its other checks were not run against faults.
 
 Not run
 -------
 
 The reset bench was not run on a netlist, at other lane counts than the RTL's default of 2, or by
 sign-off's bench, mutant or coverage checks, which take only the locked testbench. The smoke
-bench was not run in the simulator. ``make ci`` as a whole was not run.
+bench was not run in the simulator, nor at 4 or 8 lanes. ``make ci`` as a whole was not run.

@@ -1,13 +1,16 @@
 // Top-level smoke test: codeword order, PCS framing, status bits 1 and 4 to 6,
 // latency and the full-load period, plus a few AXI accesses. Codewords are real
 // code words tagged with their number, so the decoded words identify them.
-module openbill_icd_smoke_tb;
+module openbill_icd_smoke_tb #(
+  parameter int BLOCKS_PER_CYCLE = 2
+);
 
   timeunit 1ps;
   timeprecision 1ps;
 
   localparam int CLK_HALF = 370;
   localparam int LIMIT_LATENCY = 580;
+  localparam int ITERATIONS = BLOCKS_PER_CYCLE == 8 ? 3 : BLOCKS_PER_CYCLE == 4 ? 2 : 1;
 
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
@@ -53,7 +56,9 @@ module openbill_icd_smoke_tb;
     cycle <= cycle + 1;
   end
 
-  openbill_icd dut (
+  openbill_icd #(
+    .BLOCKS_PER_CYCLE(BLOCKS_PER_CYCLE)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .axi_clk       (axi_clk),
@@ -399,7 +404,7 @@ module openbill_icd_smoke_tb;
   // Watchdog
   initial begin
     #(2 * CLK_HALF * 40000);
-    $display("BENCH FAIL watchdog");
+    $display("FAIL openbill_icd_smoke_tb: watchdog");
     $finish;
   end
 
@@ -417,7 +422,7 @@ module openbill_icd_smoke_tb;
     #1;
 
     // Registers
-    check_read(12'h000, {16'h1CD0, 8'd8, 8'd3}, 2'b00);
+    check_read(12'h000, {16'h1CD0, 8'(BLOCKS_PER_CYCLE), 8'(ITERATIONS)}, 2'b00);
     check_read(12'h004, 32'h3, 2'b00);
     check_read(12'h200, 32'h0, 2'b10);
     check_write(12'h104, 32'hFFFF_FFFF, 4'b0011, 2'b00);
@@ -507,9 +512,9 @@ module openbill_icd_smoke_tb;
     check_read(12'h010, 32'(latency.size()), 2'b00);
 
     if (errors == 0) begin
-      $display("BENCH PASS");
+      $display("PASS openbill_icd_smoke_tb: %0d codewords", latency.size());
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $display("FAIL openbill_icd_smoke_tb: %0d errors", errors);
     end
     $finish;
   end

@@ -20,10 +20,11 @@ sources[icd_canceller_tb]="rtl/icd_canceller.sv rtl/icd_canceller_tap.sv rtl/icd
 sources[icd_syndrome_tb]="rtl/icd_code_pkg.sv rtl/icd_decoder_pkg.sv tests/unit/icd_code_model_pkg.sv rtl/icd_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv
   rtl/icd_syndrome.sv"
 sources[openbill_icd_resets_tb]="$(cat "$root/rtl/files.f") tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_32x46.sv tb/macros/fakeregfile_64x64.sv tb/cells/ICGx2_ASAP7_75t_R.sv tests/unit/icd_code_model_pkg.sv"
+sources[openbill_icd_smoke_tb]="$(cat "$root/rtl/files.f") tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_32x46.sv tb/macros/fakeregfile_64x64.sv tb/cells/ICGx2_ASAP7_75t_R.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(icd_detector_tb icd_redetect_tb icd_mapper_tb icd_canceller_tb icd_syndrome_tb openbill_icd_resets_tb)
+  benches=(icd_detector_tb icd_redetect_tb icd_mapper_tb icd_canceller_tb icd_syndrome_tb openbill_icd_resets_tb openbill_icd_smoke_tb)
 fi
 
 passed=0
