@@ -394,6 +394,26 @@ module icd_canceller_tb;
     end
   end
 
+  // Prefetch in the launch cycle
+  // The pass scheduler may send a later codeword's prefetch in the cycle that a run launches
+  // from an idle window. The run then waits five cycles for its first tap, and its window must
+  // stay where it is while the target moves on.
+  int launch_prefetches;
+
+  initial begin
+    launch_prefetches = 0;
+    forever begin
+      @(negedge clk);
+      if (!rst && u_canceller.launch && !u_tx.streaming && !prefetch_request && $urandom_range(0, 1) == 0) begin
+        prefetch_request = 1'b1;
+        prefetch_time = 12'(runs[tap_run_next].start_abs + 320);
+        launch_prefetches++;
+        @(negedge clk);
+        prefetch_request = 1'b0;
+      end
+    end
+  end
+
 
   // Write-back check
   int last_write_cycle;
@@ -576,6 +596,11 @@ module icd_canceller_tb;
     issued++;
     @(negedge clk);
     start = 1'b0;
+    // The run's inputs count only with start
+    ffe_slot = 2'($urandom);
+    soft_slot = 1'($urandom);
+    previous_valid = 1'($urandom);
+    start_time = 12'($urandom);
   endtask
 
   initial begin
@@ -655,10 +680,15 @@ module icd_canceller_tb;
     $display("runs %0d, columns checked %0d, commits %0d (%0d while idle, worst %0d cycles)",
              finished, checked_columns, commits, idle_commits, idle_commit_worst);
     $display("back to back: done to done %0d to %0d cycles", period_min, period_max);
+    $display("prefetch in the launch cycle: %0d runs", launch_prefetches);
     for (int kind = 0; kind < 3; kind++) begin
       $display("%s: %0d runs, start to first write-back %0d to %0d cycles, start to done %0d to %0d cycles",
                kind == 0 ? "cold window" : (kind == 1 ? "prefetched window" : "back to back"),
                count_kind[kind], first_min[kind], first_max[kind], done_min[kind], done_max[kind]);
+    end
+    if (launch_prefetches == 0) begin
+      $display("ERROR: no run met a prefetch in its launch cycle");
+      errors++;
     end
     if (errors == 0 && finished == run_count && checked_columns == 32 * run_count) begin
       $display("PASS icd_canceller_tb");
