@@ -48,6 +48,8 @@ tree skew bound 15 ps         74516bb  detailed route   +12.8     0         +9.3
 sign-off, record, candidate   74516bb  GDS              +12.4     0         +6.1       -         0      20,164.0
 make signoff, clean clone     5b8a170  GDS              +12.4     0         +6.1       0         0      20,164.0
 sign-off, release             5b8a170  GDS              +12.4     0         +6.1       -         0      20,164.0
+sign-off, record, release     5b8a170  GDS              +12.4     0         +6.1       -         0      20,164.0
+sign-off, release, again      5b8a170  GDS              +12.4     0         +6.1       -         0      20,164.0
 rebuild of release 1.0        18cadf6  GDS              +10.0     0         +7.1       0         0      20,212.8
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
@@ -90,9 +92,13 @@ Records:
   candidate and set aside
 - ``idle_power_1_1.rst``: release 1.1's idle power by gate, with every new gate closed at idle
 - ``signoff_1_1.rst``: the record run on the candidate, ``make signoff`` from a clean checkout of
-  the release commit, and the release run
+  the release commit, and the release runs, the later with a record written on that build
 - ``release_1_0_rebuild.rst``: release 1.0 rebuilt from its commit after release 1.1, against its
   records and its layout picture
+- ``resets_at_idle.rst``: the unit bench of both resets asserted at idle, its faults, and the
+  smoke bench
+- ``mutant_survivors_1_1.rst``: release 1.1's six surviving mutants argued on its RTL, and the
+  canceller bench's cases that kill two of them
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the

@@ -81,9 +81,9 @@ bench 15 of 15, gatesim 22 of 22, coverage 99.8% of lines and 99.4% of branches,
 and 16 of 20, drc with no violation, lvs clean, goals 6 of 6. The power reports equal those of the
 candidate's ``make power``.
 
-``signoff run --record`` was not run again on this build. The record that the release commit
-holds comes from the candidate's build, whose layout this build repeats byte for byte, and this
-run's record check found every figure within its bound.
+The record that the release commit holds came from the candidate's build, whose layout this
+build repeats byte for byte, and this run's record check found every figure within its bound.
+The record and release runs were later repeated on this build in that order (last section).
 
 Release run
 -----------
@@ -96,3 +96,32 @@ folder of its own, and read the committed record. It gave the release verdict in
 
 The run had the project's own row ``release_routed_cells`` in ``signoff/pending``, the routed cell
 count that misses the release's own target.
+
+Record and release runs after ``make signoff``
+----------------------------------------------
+
+The first release run above read a record written on the candidate's build. Both runs were
+therefore repeated on the build of ``make signoff``, in the order that a release asks for, with
+the clone checked out at the release commit 5b8a170 (``git status`` empty) and an empty
+``HOME``. Each ran alone on the machine's sign-off jobs, into a folder of its own.
+
+``signoff run signoff/openbill_icd.toml --record -j 10`` gave SIGNOFF PASS in 68 minutes, with 28
+checks passed, and lock, frozen, antenna, rebuilt, levels, faults and record not applicable. The
+lock check compared all three locked items and passed. The ``runs/signoff.csv`` it wrote equals
+the committed one byte for byte, so every figure above stands::
+
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS openbill_icd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/openbill_icd.toml --release -j 10`` then read that record and gave SIGNOFF
+PASS in 65 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2822 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS openbill_icd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the record's: setup +12.4 ps, hold +6.1 ps, 161.7 mW, 106,165 synthesized
+cells, 20,164 um2 of cell area and 1,152,210 um of wire. The release's own row
+``release_routed_cells`` stood in ``signoff/pending`` as before.
+
