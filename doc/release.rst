@@ -122,8 +122,9 @@ Four levers were planned. Three went in, and one was recorded as missed:
   ``runs/inverters_after_qn.rst``.
 
 Figures of release 1.1 beside release 1.0's. Release 1.1's sign-off figures come from
-``signoff run --record`` on the candidate's build (SIGNOFF PASS, ``runs/signoff.csv``), and the
-own figures from ``make check_clocks``, ``make check_slvt``, ``make check_power`` and
+``signoff run --record`` on the release build of ``make signoff`` (SIGNOFF PASS,
+``runs/signoff.csv``, equal byte for byte to the record first written on the candidate's build),
+and the own figures from ``make check_clocks``, ``make check_slvt``, ``make check_power`` and
 ``make check_scan`` on the same layout:
 
 =====================================  ==========================  ======================  ======================
@@ -159,11 +160,17 @@ sign-off run gave SIGNOFF PASS with every figure within the record, and every ow
 ``make check_release`` with the routed cell count open. ``signoff run --release`` on the same build
 gave SIGNOFF PASS. The layout in that clone was built at commit
 c60932d, whose layout inputs equal the release commit's, and the clone was then brought to the release
-commit, so ``make signoff`` rebuilt nothing. ``signoff run --record`` was not run again after
-``make signoff``, since its record check found the figures unchanged. The three runs are in
-``runs/signoff_1_1.rst``. The hand-off views were rebuilt by ``make handoff`` but not read back by
-hand as release 1.0's were, and the integration notes' timing view tables still give release 1.0's
-views.
+commit, so ``make signoff`` rebuilt nothing. ``signoff run --record`` and then ``signoff run
+--release`` ran again on that build, in that order, from the release commit: both gave SIGNOFF
+PASS, and the record they wrote equals the committed ``runs/signoff.csv`` byte for byte. The runs
+are in ``runs/signoff_1_1.rst``. The hand-off views of ``make handoff`` on that build were read
+back as release 1.0's were (``runs/handoff_reading.rst``), and the integration notes give their
+figures.
+
+The pins keep release 1.0's edges, layers and groups, but the pin placer ordered them afresh
+within each group for the new netlist, so most data pins, and ``clk`` and ``rst_n``, stand
+elsewhere along their edge. A chip floorplan made from release 1.0's LEF must take release 1.1's
+(integration notes, section Pins and layers).
 
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -174,13 +181,38 @@ Open in release 1.1
   7,872 of the 10,226 cells to remove, and the hold buffers on flop data and macro inputs, which
   the skew between clock leaves also causes, remain. It stands in ``signoff/pending`` as
   ``release_routed_cells``.
-- Mutants 97, 98 and 104 are new survivors of sign-off's draw (4, 24 and 100 survived before).
-  Mutant 98 only holds the FFE memories' gates open in reset. 97 and 104 have not been argued,
-  and the locked bench gets no new test in this release.
-- The bench asserts both resets together only under traffic or in test mode, so review case R2
-  of release 1.1 has no committed run with both resets at idle in functional mode.
+- Mutants 4, 24, 97, 98, 100 and 104 survive sign-off's draw. Only 98 is new: 97, 100 and very
+  likely 104 are release 1.0's survivors 100, 102 and 106 under new numbers. None can change an
+  output of the block (``runs/mutant_survivors_1_1.rst``), and the argument for 100 rests on the
+  schedule's margins rather than a proof. Mutant 98 holds both FFE history gates open in every
+  cycle after reset, which only power shows, and no check judges the gates' open share at idle.
+  The canceller's unit bench now kills 97 and 100 at that unit's ports, but unit benches do not
+  count in sign-off's mutant check.
 - The scan order by clock arrival doubles the chains' wire (144,207 um of hops against
   69,455 um), which makes the setup repair after stitching harder. An order by location inside
   each leaf group would likely keep hold and save the wire, and was not tried.
 - The limits of release 1.0 above (typical-only memory views, the drc windows, the OCV in the
   Liberty checks only, AXI accesses during core reset) still hold.
+
+After release 1.1
+~~~~~~~~~~~~~~~~~
+
+Later commits add tests and records. No file that the layout is built from changes (RTL,
+constraints, layout scripts or the tools include), so release 1.1's layout and every figure above
+stand:
+
+- A unit bench asserts both resets together at idle in functional mode, the case of review R2 that
+  the locked bench leaves out. It checks that every new gate is closed when the pins fall and open
+  at each reset edge, that every register reads its reset value after, and that the codewords
+  from the first pair after ``rst_n`` come out right. It passes on the RTL in both simulators, and
+  fails on a synchronizer behind the control gate and on a control gate not forced open by reset,
+  the second of which the locked bench passes (``runs/resets_at_idle.rst``). It is not run on the
+  netlist.
+- The top-level smoke bench, which no step ran and which expected 8 lanes, now takes the lane
+  count as a parameter and runs in CI's unit step. It passes at 2 lanes.
+- The canceller's unit bench gets two cases, a prefetch in the launch cycle and run inputs that
+  change outside ``start``, which kill mutants 100 and 97 (``runs/mutant_survivors_1_1.rst``).
+- The record and release runs were repeated on the release build (above), and the hand-off views
+  read back.
+- Release 1.0 was rebuilt from 18cadf6 in a fresh clone. Its slack, cells, area, thresholds,
+  clock figures and layout picture equal release 1.0's records (``runs/release_1_0_rebuild.rst``).

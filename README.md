@@ -13,8 +13,10 @@ Release 1.0 (commit 18cadf6) is **signed off**: `make signoff` from a clean chec
 SIGNOFF PASS, and `signoff run --release` passed on the same build. Release 1.1 (commit 5b8a170)
 recovers area and idle power on the same outline, pins, macro placement and 16 chains. It is
 **signed off**: `make signoff` from a clean checkout of 5b8a170 passed, with SIGNOFF PASS and every
-own check, and `signoff run --release` passed on the same build (runs/signoff_1_1.rst). Its routed
-cell count misses the release's own target and stays open (below). The release notes are in
+own check, and `signoff run --record` and then `signoff run --release` passed on the same build
+(runs/signoff_1_1.rst). Its routed cell count misses the release's own target and stays open
+(below). Later commits add tests and records only, and change nothing that the layout is built
+from. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 ## RTL freeze
@@ -30,7 +32,8 @@ changes the utilization and not the outline.
 
 Release 1.1's layout is that of `make final` at commit 74516bb (the three levers together), which
 the release commit 5b8a170 rebuilds with the same synthesized netlist and routed DEF. Its sign-off
-figures come from `signoff run --record` on that layout (runs/signoff.csv), repeated by the whole run of `make signoff` on the release commit; flow,
+figures come from `signoff run --record` on the build of `make signoff` at the release commit
+(runs/signoff.csv, equal byte for byte to the record first written on the candidate); flow,
 clock, SLVT and power figures from the project's own checks on it. Release 1.0's figures are those
 of its release runs (runs/signoff_2e22668.rst). Corners: slow (SS, 0.63 V, 100 C), typical and
 fast, with extracted parasitics, 5% OCV and the specification's uncertainty. Sign-off judges power
@@ -60,7 +63,7 @@ and static IR drop at SS.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30 (93.3%), 16 of 20 in control (80%) | met |
 | Routed netlist against the RTL | proved equal | proved | proved, scan held off (`make check_equivalence`), and sign-off's equiv and rtl checks | met |
 | Scan shift, 16 chains | every chain flushes | 16 chains, 25,174 flops | 16 chains, 25,180 flops and 233 lockup latches (`make check_scan`) | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS with `--record` on the candidate; SIGNOFF PASS in `make signoff` and with `--release`, on 5b8a170 | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS in `make signoff`, then with `--record` and with `--release`, on one build of 5b8a170 | met |
 
 Release 1.1 has targets of its own, which stand beside the specification's limits
 (`make check_release`, in `make signoff`):
@@ -88,11 +91,15 @@ Release 1.1 has targets of its own, which stand beside the specification's limit
   cell and memory blocks also break are not judged.
 - The SRAM macros have typical views only, so their timing, their power and every drop figure
   are estimates. The power figures leave out glitches.
-- Mutants 4, 24, 97, 98, 100 and 104 survive sign-off's draw. Mutant 98 holds the FFE memories'
-  gates open in reset, which changes power and no output; 97 and 104 are new in this draw and
-  have not been argued; the bench is locked, so none has a better test yet.
-- The bench asserts both resets together only under traffic or in test mode, never at idle in
-  functional mode, so that case of the release 1.1 review (R2) has no committed run.
+- Mutants 4, 24, 97, 98, 100 and 104 survive sign-off's draw, and none can change an output of
+  the block (runs/mutant_survivors_1_1.rst). The argument for 100 rests on the schedule's
+  margins, not a proof. Mutant 98 holds the FFE history gates open after reset, which only power
+  shows, and no check judges the gates' open share at idle. The canceller's unit bench kills 97
+  and 100 at that unit's ports, but unit benches do not count in sign-off's mutant check.
+- Both resets asserted together at idle (release 1.1 review R2) are tested by a unit bench on the
+  RTL (runs/resets_at_idle.rst), not on the netlist, since the locked bench leaves that case out.
+- Release 1.1's pins keep release 1.0's edges and layers, but moved within their groups; a chip
+  floorplan made from release 1.0's LEF must take the new one (doc/integration.rst).
 - The Liberty views carry the block's 5% OCV in their checks only; the chip derates the delay
   arcs and balances against the derated insertion as the integration notes say.
 - During core reset the AXI port still completes accesses to `clk`-domain registers, with
@@ -118,7 +125,7 @@ Release 1.1 has targets of its own, which stand beside the specification's limit
 | `make power_breakdown` | the full and idle runs' power by clock gate, tree level, cell class and threshold |
 | `make feed_points`, `make check_feed_points` | writes, or compares, the feed points of sign-off's IR check (`signoff/feed_points.toml`) from the routed layout |
 | `tools/run_bench.sh` | the top-level bench in either simulator, and the four-state runs |
-| `tests/unit/run.sh` | unit benches of the pass-two datapath and of the syndrome unit (every syndrome that lies inside one group of eight checks, at 8, 4 and 2 lanes) |
+| `tests/unit/run.sh` | unit benches of the pass-two datapath and of the syndrome unit (every syndrome that lies inside one group of eight checks, at 8, 4 and 2 lanes), and two top-level benches: both resets at idle, and the smoke test |
 | `make decoder-unit` | the decoder's unit bench at 8, 4 and 2 lanes in Verilator and in the project simulator, and its lint |
 | `python3 model/make_code_table.py` | regenerates the code's shift table |
 
