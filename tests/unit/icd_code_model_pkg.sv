@@ -1,6 +1,6 @@
-// Bench model of the code, shared by the decoder's and the syndrome unit's benches: the check
+// Bench model of the code, shared by the unit benches and the top-level benches: the check
 // equations, the inverse of the parity part (columns 28 to 31) over GF(2), syndromes, random
-// code words, and words with a given syndrome.
+// code words, words with a given syndrome, and tagged words with their front-end samples.
 package icd_code_model_pkg;
 
   // Loop bounds as variables keep the model's loops rolled in compiled simulation
@@ -102,6 +102,29 @@ package icd_code_model_pkg;
       word[i] = 1'($urandom_range(0, 1));
     end
     return add_parity(word, '0);
+  endfunction
+
+  // Information bits tagged with the codeword number; bit 0 stays 0
+  function automatic logic [895:0] tagged_info(int number);
+    logic [895:0] info;
+    for (int w = 0; w < 28; w++) begin
+      info[32*w +: 32] = {8'(number), 8'(w), 8'hA5 ^ 8'(number * 7), 7'(w * 3 + number), 1'b0};
+    end
+    return info;
+  endfunction
+
+  function automatic logic [7:0] level(logic b1, logic b0);
+    case ({b1, b0})
+      2'b00: return -8'sd96;
+      2'b01: return -8'sd32;
+      2'b11: return 8'sd32;
+      default: return 8'sd96;
+    endcase
+  endfunction
+
+  // Front-end samples of pair p: two PAM4 symbols, two bits each
+  function automatic logic [15:0] sample_pair(logic [1023:0] word, int p);
+    return {level(word[4*p + 2], word[4*p + 3]), level(word[4*p], word[4*p + 1])};
   endfunction
 
 endpackage

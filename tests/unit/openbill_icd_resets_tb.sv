@@ -289,25 +289,6 @@ module openbill_icd_resets_tb;
   end
 
   // Codewords: real code words whose information bits carry their number
-  logic code_ready = 1'b0;
-
-  function automatic logic [895:0] tagged_info(input int number);
-    logic [895:0] info;
-    for (int w = 0; w < 28; w++) begin
-      info[32*w +: 32] = {8'(number), 8'(w), 8'hA5 ^ 8'(number * 7), 7'(w * 3 + number), 1'b0};
-    end
-    return info;
-  endfunction
-
-  function automatic logic [7:0] level(input logic b1, input logic b0);
-    case ({b1, b0})
-      2'b00: return -8'sd96;
-      2'b01: return -8'sd32;
-      2'b11: return 8'sd32;
-      default: return 8'sd96;
-    endcase
-  endfunction
-
   typedef struct {
     int           number;
     logic [895:0] info;
@@ -341,7 +322,7 @@ module openbill_icd_resets_tb;
     logic [1023:0] bits;
     logic [1023:0] received;
     expected_t     entry;
-    bits = icd_code_model_pkg::add_parity({128'd0, tagged_info(number)}, '0);
+    bits = icd_code_model_pkg::add_parity({128'd0, icd_code_model_pkg::tagged_info(number)}, '0);
     received = bits;
     if (corrupt) begin
       for (int i = 0; i < 1024; i += 4) begin
@@ -356,8 +337,8 @@ module openbill_icd_resets_tb;
     for (int p = 0; p < 256; p++) begin
       fe_valid = 1'b1;
       fe_cw_start = (p == 0);
-      fe_eq = {level(received[4*p + 2], received[4*p + 3]), level(received[4*p], received[4*p + 1])};
-      fe_ffe = {level(bits[4*p + 2], bits[4*p + 3]), level(bits[4*p], bits[4*p + 1])};
+      fe_eq = icd_code_model_pkg::sample_pair(received, p);
+      fe_ffe = icd_code_model_pkg::sample_pair(bits, p);
       @(posedge clk);
       #1;
       if (p == 0 && ctrl_enable) begin
@@ -624,8 +605,7 @@ module openbill_icd_resets_tb;
       void'($urandom(seed));
       $display("seed %0d", seed);
     end
-    code_ready = icd_code_model_pkg::build_encoder();
-    if (!code_ready) begin
+    if (!icd_code_model_pkg::build_encoder()) begin
       $fatal(1, "FAIL openbill_icd_resets_tb: no encoder");
     end
 

@@ -97,80 +97,6 @@ module openbill_icd_smoke_tb #(
     .scan_out      (scan_out)
   );
 
-  // Parity-check rows and the encoder
-  logic [1023:0] check_row [128];
-
-  initial begin
-    for (int l = 0; l < 4; l++) begin
-      for (int j = 0; j < 32; j++) begin
-        check_row[32*l + j] = '0;
-        for (int b = 0; b < 32; b++) begin
-          if (icd_code_pkg::SHIFT[l][b] >= 0) begin
-            check_row[32*l + j][32*b + ((j + icd_code_pkg::SHIFT[l][b]) % 32)] = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  function automatic logic [1023:0] encode(input logic [895:0] info);
-    logic [127:0] parity_rows [128];
-    logic         right [128];
-    logic [127:0] swap_row;
-    logic         swap_bit;
-    logic [127:0] parity;
-    int           pivot;
-    for (int r = 0; r < 128; r++) begin
-      parity_rows[r] = check_row[r][1023:896];
-      right[r] = ^(check_row[r][895:0] & info);
-    end
-    for (int c = 0; c < 128; c++) begin
-      pivot = -1;
-      for (int r = c; r < 128; r++) begin
-        if (pivot < 0 && parity_rows[r][c]) begin
-          pivot = r;
-        end
-      end
-      if (pivot < 0) begin
-        $fatal(1, "parity part singular");
-      end
-      swap_row = parity_rows[c];
-      parity_rows[c] = parity_rows[pivot];
-      parity_rows[pivot] = swap_row;
-      swap_bit = right[c];
-      right[c] = right[pivot];
-      right[pivot] = swap_bit;
-      for (int r = 0; r < 128; r++) begin
-        if (r != c && parity_rows[r][c]) begin
-          parity_rows[r] = parity_rows[r] ^ parity_rows[c];
-          right[r] = right[r] ^ right[c];
-        end
-      end
-    end
-    for (int c = 0; c < 128; c++) begin
-      parity[c] = right[c];
-    end
-    return {parity, info};
-  endfunction
-
-  // Information bits tagged with the codeword number; bit 0 stays 0
-  function automatic logic [895:0] tagged_info(input int number);
-    logic [895:0] info;
-    for (int w = 0; w < 28; w++) begin
-      info[32*w +: 32] = {8'(number), 8'(w), 8'hA5 ^ 8'(number * 7), 7'(w * 3 + number), 1'b0};
-    end
-    return info;
-  endfunction
-
-  function automatic logic [7:0] level(input logic b1, input logic b0);
-    case ({b1, b0})
-      2'b00: return -8'sd96;
-      2'b01: return -8'sd32;
-      2'b11: return 8'sd32;
-      default: return 8'sd96;
-    endcase
-  endfunction
-
   // Expected codewords in marker order
   typedef struct {
     int           number;
@@ -192,7 +118,7 @@ module openbill_icd_smoke_tb #(
     logic [1023:0] bits;
     logic [1023:0] received;
     expected_t     entry;
-    bits = encode(tagged_info(number));
+    bits = icd_code_model_pkg::add_parity({128'd0, icd_code_model_pkg::tagged_info(number)}, '0);
     received = bits;
     if (corrupt) begin
       for (int i = 0; i < 1024; i += 4) begin
@@ -211,8 +137,8 @@ module openbill_icd_smoke_tb #(
       end
       fe_valid = 1'b1;
       fe_cw_start = (p == 0);
-      fe_eq = {level(received[4*p + 2], received[4*p + 3]), level(received[4*p], received[4*p + 1])};
-      fe_ffe = {level(bits[4*p + 2], bits[4*p + 3]), level(bits[4*p], bits[4*p + 1])};
+      fe_eq = icd_code_model_pkg::sample_pair(received, p);
+      fe_ffe = icd_code_model_pkg::sample_pair(bits, p);
       @(posedge clk);
       #1;
       if (p == 255) begin
@@ -414,6 +340,9 @@ module openbill_icd_smoke_tb #(
   logic [1:0]  read_response;
 
   initial begin
+    if (!icd_code_model_pkg::build_encoder()) begin
+      $fatal(1, "FAIL openbill_icd_smoke_tb: no encoder");
+    end
     repeat (10) @(posedge clk);
     #1;
     rst_n = 1'b1;

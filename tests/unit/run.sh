@@ -19,8 +19,10 @@ sources[icd_canceller_tb]="rtl/icd_canceller.sv rtl/icd_canceller_tap.sv rtl/icd
   rtl/icd_tx_capture.sv rtl/icd_sram_256x32.sv tb/macros/fakeram7_256x32.sv"
 sources[icd_syndrome_tb]="rtl/icd_code_pkg.sv rtl/icd_decoder_pkg.sv tests/unit/icd_code_model_pkg.sv rtl/icd_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv
   rtl/icd_syndrome.sv"
-sources[openbill_icd_resets_tb]="$(cat "$root/rtl/files.f") tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_32x46.sv tb/macros/fakeregfile_64x64.sv tb/cells/ICGx2_ASAP7_75t_R.sv tests/unit/icd_code_model_pkg.sv"
-sources[openbill_icd_smoke_tb]="$(cat "$root/rtl/files.f") tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_32x46.sv tb/macros/fakeregfile_64x64.sv tb/cells/ICGx2_ASAP7_75t_R.sv"
+block="$(cat "$root/rtl/files.f") tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_32x46.sv
+  tb/macros/fakeregfile_64x64.sv tb/cells/ICGx2_ASAP7_75t_R.sv tests/unit/icd_code_model_pkg.sv"
+sources[openbill_icd_resets_tb]=$block
+sources[openbill_icd_smoke_tb]=$block
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
