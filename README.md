@@ -11,7 +11,7 @@ with an AXI4-Lite control port at 675 MHz.
 
 Release 1.0 (commit 18cadf6) is **signed off**: `make signoff` from a clean checkout passed, with
 SIGNOFF PASS, and `signoff run --release` passed on the same build. Release 1.1 (commit 5b8a170)
-recovers area and idle power on the same outline, pins, macro placement and 16 chains. It is
+recovers area and idle power on the same outline, pin sides, macro placement and 16 chains. It is
 **signed off**: `make signoff` from a clean checkout of 5b8a170 passed, with SIGNOFF PASS and every
 own check, and `signoff run --record` and then `signoff run --release` passed on the same build
 (runs/signoff_1_1.rst). Its routed cell count misses the release's own target and stays open
