@@ -185,9 +185,9 @@ Open in release 1.1
   likely 104 are release 1.0's survivors 100, 102 and 106 under new numbers. None can change an
   output of the block (``runs/mutant_survivors_1_1.rst``), and the argument for 100 rests on the
   schedule's margins rather than a proof. Mutant 98 holds both FFE history gates open in every
-  cycle after reset, which only power shows, and no check judges the gates' open share at idle.
-  The canceller's unit bench now kills 97 and 100 at that unit's ports, but unit benches do not
-  count in sign-off's mutant check.
+  cycle after reset, which no port shows. The canceller's unit bench now kills 97 and 100 at that
+  unit's ports, and the reset bench kills 98 at the gate enables, but unit benches do not count in
+  sign-off's mutant check.
 - The scan order by clock arrival doubles the chains' wire (144,207 um of hops against
   69,455 um), which makes the setup repair after stitching harder. An order by location inside
   each leaf group would likely keep hold and save the wire, and was not tried.
@@ -206,8 +206,9 @@ stand:
   at each reset edge, that every register reads its reset value after, and that the codewords
   from the first pair after ``rst_n`` come out right. It passes on the RTL in both simulators, and
   fails on a synchronizer behind the control gate and on a control gate not forced open by reset,
-  the second of which the locked bench passes (``runs/resets_at_idle.rst``). It is not run on the
-  netlist.
+  the second of which the locked bench passes (``runs/resets_at_idle.rst``). It also fails on
+  mutant 98, whose FFE history gates stay open at idle, and passes on the other five survivors
+  (``runs/mutant_survivors_1_1.rst``). It is not run on the netlist.
 - The top-level smoke bench, which no step ran and which expected 8 lanes, now takes the lane
   count as a parameter and runs in CI's unit step. It passes at 2 lanes.
 - The canceller's unit bench gets two cases, a prefetch in the launch cycle and run inputs that

@@ -21,7 +21,9 @@ No.  Survivor                                            Outcome
                                                          canceller's unit bench now fails on it.
 98   ``icd_control.sv:584``: the reset condition stuck   power only. Both FFE history gates pass every
      at 1 for ``ffe_store_enable``                       clock edge after reset too, at edges where both
-                                                         memories are idle, and no port or check sees it.
+                                                         memories are idle, and no port sees it. The
+                                                         reset bench, which reads the gate enables,
+                                                         fails on it.
 100  ``icd_tx_capture.sv:150``: ``!echo_hold`` stuck at  cannot change an output of the block (argued from
      1 in ``seek``                                       the schedule, not proved). It changes the
                                                          canceller unit's write-back, and the canceller's
@@ -33,9 +35,11 @@ No.  Survivor                                            Outcome
 
 We found no way for any of the six to change the block's ports, so the locked bench cannot catch
 them and the sign-off figures stay 28 of 30 and 16 of 20. The two new cases of the canceller's unit
-bench (commit 3d08bba) kill 97 and 100 at that unit's ports. The bench is in the default list of
+bench (commit 3d08bba) kill 97 and 100 at that unit's ports, and the unit bench of both resets at
+idle (``resets_at_idle.rst``) kills 98 by its check that every gate closes at idle (section
+"The reset bench on the survivors"). Both benches are in the default list of
 ``tests/unit/run.sh``, which CI runs in its unit step, but unit benches do not count in sign-off's
-check.
+check. 4, 24 and 104 stay without a test that fails at two lanes.
 
 The earlier draw
 ----------------
@@ -180,8 +184,9 @@ clock power. The ratios that ``make check_power`` and ``make check_release`` jud
 standard cells only, and the standard cells that the mutant adds to idle power are the two gates'
 outputs and the clock buffers from them to the memories. For all seven memories clocked at idle,
 release 1.0's breakdown gave 13 buffers and 0.243 mW, so the idle ratio of 8.3% would move by
-well under 0.2 points and no check would fail. This estimate comes from the records; no power run
-was made on a mutated netlist.
+well under 0.2 points and no power check would fail. This estimate comes from the records; no
+power run was made on a mutated netlist. The reset bench, which reads the gate enables, fails on
+it (section "The reset bench on the survivors").
 
 Mutant 100
 ----------
@@ -236,12 +241,47 @@ Each new case was also run alone. The random run inputs alone pass on the copy w
 and the prefetch in the launch cycle alone passes on the copy with mutant 97 (project simulator,
 seeds 1 to 3), so each case kills its own mutant.
 
+The reset bench on the survivors
+--------------------------------
+
+The unit bench of both resets at idle (``tests/unit/openbill_icd_resets_tb.sv``, commit 060095e)
+waits after its traffic until every gate enable is low, and fails if one is still high after
+3,000 cycles. It was run on the six mutated copies above, rebuilt from commit 14a1fde, whose
+``rtl/`` equals the release commit's, in the project simulator with the ``SIMULATE`` command line
+of the tools include and a file list of the copy, at ``+seed=1`` to ``3``, and on mutant 98's copy
+also through that copy's ``tests/unit/run.sh openbill_icd_resets_tb`` (Verilator 5.046, seed 1).
+The committed RTL passes the same command at seed 1.
+
+======  ==================================================================================
+Mutant  Reset bench
+======  ==================================================================================
+none    PASS, 6 rounds, 36 codewords (simulator, seed 1)
+4       PASS at seeds 1 to 3
+24      PASS at seeds 1 to 3
+97      PASS at seeds 1 to 3
+98      FAIL at seeds 1 to 3, 18 errors each; FAIL in Verilator at its first error
+100     PASS at seeds 1 to 3
+104     PASS at seeds 1 to 3
+======  ==================================================================================
+
+On 98 each round fails three times, with the two FFE history gates (enable bits 12 and 13) high
+where every gate must be closed::
+
+    round 0: gates still open at idle, enables 011000000000000
+    round 0: gate enables 011000000000000 when rst_n falls
+    round 0: gate enables 011000000000000, coefficient gate 0 when axi_rst_n falls
+
+So 98 has a test that fails on it, at the gate enables inside the block. The bench reads them by
+hierarchical names of the RTL, so it runs on the RTL only, and it does not count in sign-off's
+mutant check.
+
 What was not run
 ----------------
 
 Sign-off's mutant check was not run again, since the locked bench is unchanged and the unit
 benches do not count in it. The decoder's unit bench on the mutated copies ran in the project
-simulator only. No power run was made on a mutated netlist. Release 1.0's draw was not repeated,
+simulator only, and the reset bench on 4, 24, 97, 100 and 104 too. No power run was made on a
+mutated netlist. Release 1.0's draw was not repeated,
 so the match of its 106 to today's 104 rests on the earlier record's short text. The arguments for
 100 at the block's ports, and for 104 at 8 and 4 lanes, are reasoned, with the counters above,
 and not proved.

@@ -93,9 +93,10 @@ Release 1.1 has targets of its own, which stand beside the specification's limit
   are estimates. The power figures leave out glitches.
 - Mutants 4, 24, 97, 98, 100 and 104 survive sign-off's draw, and none can change an output of
   the block (runs/mutant_survivors_1_1.rst). The argument for 100 rests on the schedule's
-  margins, not a proof. Mutant 98 holds the FFE history gates open after reset, which only power
-  shows, and no check judges the gates' open share at idle. The canceller's unit bench kills 97
-  and 100 at that unit's ports, but unit benches do not count in sign-off's mutant check.
+  margins, not a proof. Mutant 98 holds the FFE history gates open after reset, which no port
+  shows. The canceller's unit bench kills 97 and 100 at that unit's ports, and the reset bench
+  kills 98 at the gate enables, but unit benches do not count in sign-off's mutant check; 4, 24
+  and 104 have no test that fails at two lanes.
 - Both resets asserted together at idle (release 1.1 review R2) are tested by a unit bench on the
   RTL (runs/resets_at_idle.rst), not on the netlist, since the locked bench leaves that case out.
 - Release 1.1's pins keep release 1.0's edges and layers, but moved within their groups; a chip
