@@ -19,6 +19,7 @@ include tests/scan/scan.mk
 include tests/power/power.mk
 include tools/simulate.mk
 include tests/unit/decoder.mk
+include tests/unit/resets_netlist.mk
 
 # A bare make builds the layout, not the first target of an include
 .DEFAULT_GOAL := flow
@@ -463,7 +464,7 @@ check_memory_models_bad:
 # the failures listed at the end. Only SIGNOFF PASS passes the run. The sign-off configuration
 # reads the layout from build/flow, so BUILD keeps its default here.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CHECKS := handoff check_clocks check_slvt check_power check_release check_scan check_xstate \
+SIGNOFF_CHECKS := handoff check_clocks check_slvt check_power check_release check_scan check_resets_netlist check_xstate \
   check_memory_models check_equivalence check_floorplan check_feed_points
 
 .PHONY: signoff signoff_run

@@ -2,7 +2,8 @@
 # Landing checks: sign-off's function checks, the memory models' collision check, the unit benches
 # (pass two, syndrome, and the decoder at every lane count in both simulators), the flow at full size
 # through detailed routing, equivalence of the routed netlist with the RTL, the scan shift through every
-# chain, the routed results, the floorplan check and the early sign-off on the placed layout.
+# chain, both resets at idle on the routed netlist, the routed results, the floorplan check and the
+# early sign-off on the placed layout.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -57,6 +58,8 @@ step equivalence make check_equivalence EQUIV_THREADS=8
 step equivalence-bad make check_equivalence_bad EQUIV_THREADS=8
 step scan make check_scan
 step scan-bad make check_scan_bad
+step resets-netlist make check_resets_netlist
+step resets-netlist-bad make check_resets_netlist_bad
 step flow-results make check_flow_results
 step flow-results-bad make check_flow_results_bad
 step feed-points make check_feed_points

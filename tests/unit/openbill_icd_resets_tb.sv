@@ -169,6 +169,43 @@ module openbill_icd_resets_tb;
   logic             coef_enable;
   logic             coef_clock;
 
+`ifdef NETLIST
+  // In the flat netlist each gate is one kit cell, named after the wrapper that holds it;
+  // its ENA pin is the wrapper's enable and its GCLK pin the gated clock.
+  assign gate_enable[0] = dut.\u_control.u_arrival_gate.u_cell .ENA;
+  assign gate_enable[1] = dut.\u_control.u_decoder_gate.u_cell .ENA;
+  assign gate_enable[2] = dut.\u_control.u_mapper_gate.u_cell .ENA;
+  assign gate_enable[3] = dut.\u_control.u_canceller_gate.u_cell .ENA;
+  assign gate_enable[4] = dut.\u_control.u_redetect_gate.u_cell .ENA;
+  assign gate_enable[5] = dut.\u_control.u_output_gate.u_cell .ENA;
+  assign gate_enable[6] = dut.\u_control.u_control_gate.u_cell .ENA;
+  assign gate_enable[7] = dut.\u_arrival.u_hold_gate.u_cell .ENA;
+  assign gate_enable[8] = dut.\u_control.g_llr_store_gate[0].u_gate.u_cell .ENA;
+  assign gate_enable[9] = dut.\u_control.g_llr_store_gate[1].u_gate.u_cell .ENA;
+  assign gate_enable[10] = dut.\u_control.g_llr_store_gate[2].u_gate.u_cell .ENA;
+  assign gate_enable[11] = dut.\u_control.g_llr_store_gate[3].u_gate.u_cell .ENA;
+  assign gate_enable[12] = dut.\u_control.g_ffe_store_gate[0].u_gate.u_cell .ENA;
+  assign gate_enable[13] = dut.\u_control.g_ffe_store_gate[1].u_gate.u_cell .ENA;
+  assign gate_enable[14] = dut.\u_canceller.u_bank_gate.u_cell .ENA;
+  assign coef_enable = dut.\u_axi_regs.u_coef_gate.u_cell .ENA;
+
+  assign gated_clock[0] = dut.\u_control.u_arrival_gate.u_cell .GCLK;
+  assign gated_clock[1] = dut.\u_control.u_decoder_gate.u_cell .GCLK;
+  assign gated_clock[2] = dut.\u_control.u_mapper_gate.u_cell .GCLK;
+  assign gated_clock[3] = dut.\u_control.u_canceller_gate.u_cell .GCLK;
+  assign gated_clock[4] = dut.\u_control.u_redetect_gate.u_cell .GCLK;
+  assign gated_clock[5] = dut.\u_control.u_output_gate.u_cell .GCLK;
+  assign gated_clock[6] = dut.\u_control.u_control_gate.u_cell .GCLK;
+  assign gated_clock[7] = dut.\u_arrival.u_hold_gate.u_cell .GCLK;
+  assign gated_clock[8] = dut.\u_control.g_llr_store_gate[0].u_gate.u_cell .GCLK;
+  assign gated_clock[9] = dut.\u_control.g_llr_store_gate[1].u_gate.u_cell .GCLK;
+  assign gated_clock[10] = dut.\u_control.g_llr_store_gate[2].u_gate.u_cell .GCLK;
+  assign gated_clock[11] = dut.\u_control.g_llr_store_gate[3].u_gate.u_cell .GCLK;
+  assign gated_clock[12] = dut.\u_control.g_ffe_store_gate[0].u_gate.u_cell .GCLK;
+  assign gated_clock[13] = dut.\u_control.g_ffe_store_gate[1].u_gate.u_cell .GCLK;
+  assign gated_clock[14] = dut.\u_canceller.u_bank_gate.u_cell .GCLK;
+  assign coef_clock = dut.\u_axi_regs.u_coef_gate.u_cell .GCLK;
+`else
   assign gate_enable[0] = dut.u_control.u_arrival_gate.enable;
   assign gate_enable[1] = dut.u_control.u_decoder_gate.enable;
   assign gate_enable[2] = dut.u_control.u_mapper_gate.enable;
@@ -202,6 +239,7 @@ module openbill_icd_resets_tb;
   assign gated_clock[13] = dut.u_control.ffe_store_clk[1];
   assign gated_clock[14] = dut.u_canceller.bank_clk;
   assign coef_clock = dut.u_axi_regs.coef_clk;
+`endif
 
   int pulses [GATES];
   int pulses_seen [GATES];
