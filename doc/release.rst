@@ -208,7 +208,10 @@ stand:
   fails on a synchronizer behind the control gate and on a control gate not forced open by reset,
   the second of which the locked bench passes (``runs/resets_at_idle.rst``). It also fails on
   mutant 98, whose FFE history gates stay open at idle, and passes on the other five survivors
-  (``runs/mutant_survivors_1_1.rst``). It is not run on the netlist.
+  (``runs/mutant_survivors_1_1.rst``). ``make check_resets_netlist`` runs it on the routed
+  netlist too, with each gate read at its cell, in CI and in ``make signoff``; it passes on
+  release 1.1's netlist at two seeds and fails on a copy with the FFE history gates held open
+  (``runs/resets_at_idle.rst``). That run is zero-delay.
 - The top-level smoke bench, which no step ran and which expected 8 lanes, now takes the lane
   count as a parameter and runs in CI's unit step. It passes at 2 lanes.
 - The canceller's unit bench gets two cases, a prefetch in the launch cycle and run inputs that

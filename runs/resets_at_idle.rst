@@ -186,9 +186,40 @@ iteration at 2 lanes, 2 at 4, 3 at 8). Its closing lines follow the other unit b
 passed with its 27 codewords in 2 min 45 s, most of it the build. The failing run above is the
 case where its ``ID`` check was seen to fail. Its other checks were not run against faults.
 
+On the routed netlist
+---------------------
+
+With ``NETLIST`` defined, the bench reads each of its 16 clock gates at the kit cell that the
+gate's wrapper becomes in the flat netlist (``\u_control.u_arrival_gate.u_cell`` and so on): the
+cell's ``ENA`` pin in place of the wrapper's enable and its ``GCLK`` pin in place of the gated
+clock. Everything else it checks is at the block's ports. ``make check_resets_netlist``
+(``tests/unit/resets_netlist.mk``) runs it on the netlist that ``make check_scan`` reads
+(``14_recover_power.v``, which equals ``final.v``), with the cell models of the scan shift
+simulation and the four memory models, in the project simulator without timing, at seeds 1 and
+2. CI runs it after the scan shift, and ``make signoff`` among its own checks.
+
+It ran by hand on the routed netlist of release 1.1's layout, rebuilt by ``make signoff`` in a
+fresh clone of commit 87631e4, whose layout inputs equal the release commit's (126,602 cells,
+setup +10.0 ps at SS in the flow), and passed in 77 s with the cell models' build::
+
+    seed 1: PASS openbill_icd_resets_tb: 6 rounds, 36 codewords in 21524 cycles
+    seed 2: PASS openbill_icd_resets_tb: 6 rounds, 36 codewords in 21098 cycles
+
+Seed 1 takes as many cycles as on the RTL in the same simulator. Its bad case,
+``make check_resets_netlist_bad``, ties the ``ENA`` pin of both FFE history gates high in a copy
+of the netlist (``tests/cases/resets_ffe_gate_open.py``), the netlist's counterpart of mutant 98
+(``mutant_survivors_1_1.rst``), and the check fails on it, as it must::
+
+    round 0: gates still open at idle, enables 011000000000000
+    check_resets_netlist failed on the open FFE history gates, as it must
+
+The run is zero-delay: it checks the netlist's function through both resets, not the timing of
+the reset release.
+
 Not run
 -------
 
-The reset bench was not run on a netlist, at other lane counts than the RTL's default of 2, or by
-sign-off's bench, mutant or coverage checks, which take only the locked testbench. The smoke
+The reset bench was not run with timing on the netlist, at other lane counts than the RTL's
+default of 2, or by sign-off's bench, mutant or coverage checks, which take only the locked
+testbench. The smoke
 bench was not run in the simulator, nor at 4 or 8 lanes. ``make ci`` as a whole was not run.

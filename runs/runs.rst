@@ -95,8 +95,8 @@ Records:
   the release commit, and the release runs, the later with a record written on that build
 - ``release_1_0_rebuild.rst``: release 1.0 rebuilt from its commit after release 1.1, against its
   records and its layout picture
-- ``resets_at_idle.rst``: the unit bench of both resets asserted at idle, its faults, and the
-  smoke bench
+- ``resets_at_idle.rst``: the unit bench of both resets asserted at idle, its faults, its run
+  on the routed netlist, and the smoke bench
 - ``mutant_survivors_1_1.rst``: release 1.1's six surviving mutants argued on its RTL, and the
   canceller bench's cases that kill two of them, and the reset bench, which kills a third
 

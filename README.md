@@ -97,8 +97,10 @@ Release 1.1 has targets of its own, which stand beside the specification's limit
   shows. The canceller's unit bench kills 97 and 100 at that unit's ports, and the reset bench
   kills 98 at the gate enables, but unit benches do not count in sign-off's mutant check; 4, 24
   and 104 have no test that fails at two lanes.
-- Both resets asserted together at idle (release 1.1 review R2) are tested by a unit bench on the
-  RTL (runs/resets_at_idle.rst), not on the netlist, since the locked bench leaves that case out.
+- Both resets asserted together at idle (release 1.1 review R2), which the locked bench leaves
+  out, are tested by a unit bench on the RTL and on the routed netlist (runs/resets_at_idle.rst),
+  but the netlist run is zero-delay, with the cells' functions only: no timed simulation of the
+  resets was run.
 - Release 1.1's pins keep release 1.0's edges and layers, but moved within their groups; a chip
   floorplan made from release 1.0's LEF must take the new one (doc/integration.rst).
 - The Liberty views carry the block's 5% OCV in their checks only; the chip derates the delay
@@ -110,11 +112,11 @@ Release 1.1 has targets of its own, which stand beside the specification's limit
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks, the memory models' collision check, the unit benches, the flow through detailed routing and leakage recovery, equivalence of the routed netlist, the scan shift, the routed results, the feed points, the SLVT share, the floorplan check and the early sign-off on the placed layout, each own check with its bad case, and the bad case of the release targets' check (the unit benches' failing cases are in runs/unit_benches.rst) |
+| `make ci` | the test command: sign-off's function checks, the memory models' collision check, the unit benches, the flow through detailed routing and leakage recovery, equivalence of the routed netlist, the scan shift, both resets at idle on the routed netlist, the routed results, the feed points, the SLVT share, the floorplan check and the early sign-off on the placed layout, each own check with its bad case, and the bad case of the release targets' check (the unit benches' failing cases are in runs/unit_benches.rst) |
 | `make flow` | synthesis, floorplan, macros, pins, grid, scan swap, placement, clock trees, scan chains, repair, routing, the gated trees' leaves at LVT and leakage recovery |
 | `make final` | fill, GDS and the hand-off views (netlist, LEF, SPEF, Liberty per corner, SDC per mode) |
 | `make handoff` | gathers the hand-off views in `build/handoff` with a manifest: GDS, LEF, Liberty at the slow, typical and fast corners (each from a session of its own), netlist, SPEF, stand-alone SDCs of `func` and `shift` (the sign-off helper's reference registers written in) and the power reports of the full, partial and idle runs; each SDC must time exactly as the committed one (`make check_handoff_sdc`) |
-| `make signoff` | from a clean checkout, builds the level to GDS, stopping at a failure there; then starts the whole `signoff run` in the background (only SIGNOFF PASS passes) and runs `make handoff`, `check_clocks`, `check_slvt`, `check_power`, `check_release`, `check_scan`, `check_xstate` (the four-state run from reset), `check_memory_models`, `check_equivalence`, `check_floorplan` and `check_feed_points`, each whatever the others gave, and fails at the end with the list of failures. There is one level, so its own timing is the flat timing |
+| `make signoff` | from a clean checkout, builds the level to GDS, stopping at a failure there; then starts the whole `signoff run` in the background (only SIGNOFF PASS passes) and runs `make handoff`, `check_clocks`, `check_slvt`, `check_power`, `check_release`, `check_scan`, `check_resets_netlist`, `check_xstate` (the four-state run from reset), `check_memory_models`, `check_equivalence`, `check_floorplan` and `check_feed_points`, each whatever the others gave, and fails at the end with the list of failures. There is one level, so its own timing is the flat timing |
 | `make check_clocks` | insertion delay and skew at every corner and mode |
 | `make check_release` | release 1.1's own targets: routed cells, idle ratio and full-load power at SS; a miss passes only while signoff/pending lists it |
 | `make census` | hold buffers by endpoint class and cause, and inverters after QN, on the routed layout |
@@ -122,6 +124,7 @@ Release 1.1 has targets of its own, which stand beside the specification's limit
 | `make check_equivalence` | proves the routed netlist equal to the RTL, scan held off |
 | `make check_memory_models` | runs the register-file model on its own, reading and writing at different addresses, in both simulators; its bad case reads and writes one address in one cycle, which the models stop in every bench run |
 | `make check_scan` | shifts a pattern through every scan chain of the routed netlist |
+| `make check_resets_netlist` | the unit bench of both resets at idle on the routed netlist, each clock gate read at its cell, in the project simulator at two seeds; its bad case holds the FFE history gates open |
 | `make power`, `make check_power` | simulates the final netlist under the full, partial and idle runs, reports standard-cell and macro power at SS and TT, and judges the two ratios at SS (about an hour, out of CI) |
 | `make power_breakdown` | the full and idle runs' power by clock gate, tree level, cell class and threshold |
 | `make feed_points`, `make check_feed_points` | writes, or compares, the feed points of sign-off's IR check (`signoff/feed_points.toml`) from the routed layout |
