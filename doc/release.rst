@@ -218,5 +218,10 @@ stand:
   change outside ``start``, which kill mutants 100 and 97 (``runs/mutant_survivors_1_1.rst``).
 - The record and release runs were repeated on the release build (above), and the hand-off views
   read back.
+- On a later machine with sign-off 1.6d, ``make signoff`` from an empty build folder at 87631e4
+  (layout inputs equal to the release commit's) passed in 93 minutes, and ``signoff run
+  --release`` on that build at 2ea62d2 gave SIGNOFF PASS. Every figure equals release 1.1's, and
+  the power summary and the layout picture equal the committed ones byte for byte
+  (``runs/signoff_1_1.rst``, last section).
 - Release 1.0 was rebuilt from 18cadf6 in a fresh clone. Its slack, cells, area, thresholds,
   clock figures and layout picture equal release 1.0's records (``runs/release_1_0_rebuild.rst``).

@@ -92,7 +92,8 @@ Records:
   candidate and set aside
 - ``idle_power_1_1.rst``: release 1.1's idle power by gate, with every new gate closed at idle
 - ``signoff_1_1.rst``: the record run on the candidate, ``make signoff`` from a clean checkout of
-  the release commit, and the release runs, the later with a record written on that build
+  the release commit, and the release runs, the later with a record written on that build, and
+  make signoff and the release run repeated on a later machine with sign-off 1.6d
 - ``release_1_0_rebuild.rst``: release 1.0 rebuilt from its commit after release 1.1, against its
   records and its layout picture
 - ``resets_at_idle.rst``: the unit bench of both resets asserted at idle, its faults, its run

@@ -125,3 +125,42 @@ Its figures equal the record's: setup +12.4 ps, hold +6.1 ps, 161.7 mW, 106,165 
 cells, 20,164 um2 of cell area and 1,152,210 um of wire. The release's own row
 ``release_routed_cells`` stood in ``signoff/pending`` as before.
 
+
+Repeated on a later machine, with sign-off 1.6d
+-----------------------------------------------
+
+The build folders of the runs above did not survive into a later session, which ran on a fresh
+machine of the same kind with sign-off 1.6d. The release was therefore rebuilt and judged again
+there. A fresh clone of commit 87631e4, whose layout inputs equal the release commit's (``git
+diff 5b8a170 87631e4`` touches records, documents, unit benches and two check scripts only), had
+``build/`` linked to an empty folder under the cache, and ``make signoff SIGNOFF_JOBS=10`` ran
+there with an empty ``HOME``. It passed in 93 minutes, 25 of them the layout from synthesis to the
+hand-off views and 69 the checks, the whole sign-off run among them (40 minutes)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS openbill_icd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff passed
+
+Every figure equals release 1.1's: the flow's setup +10.0 ps at SS and hold +9.3 ps at FF,
+126,602 cells and 20,164.0 um2; sign-off's setup +12.36 ps and hold +6.10 ps, 161.7 mW and the
+bench's 255.91 cycles and 490; ``clk`` 322.4 ps of insertion and 28.1 ps of skew at SS,
+``axi_clk`` 212.0 and 5.9 ps; SLVT 6.7%; idle 8.3% and partial 40.4% at SS, full load
+36.272 mW, routed cells open at 126,602; 16 chains with 25,180 flops and 233 lockup latches;
+equivalence proved in 36 s; floorplan 15 of 15. ``runs/reports/power_summary.rpt`` equals the
+new build's byte for byte, and ``make layout_picture`` rewrote ``doc/layout.png`` unchanged.
+
+The clone was then brought to commit 2ea62d2 (records, the tools include and the reset bench's
+netlist run; no layout input changed), and ``signoff run signoff/openbill_icd.toml --release -j
+10`` ran on the same build, into a folder of its own, with an empty ``HOME``. It read the
+committed record and gave SIGNOFF PASS in 37 minutes, with the same figures::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1723 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS openbill_icd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --record`` was not repeated there, since the whole run's record check found all 24
+figures within the committed record. ``make check_resets_netlist``, which is not in the release
+commit's ``make signoff``, ran by hand on the same build's netlist and passed
+(``resets_at_idle.rst``).

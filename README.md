@@ -9,15 +9,16 @@ with an AXI4-Lite control port at 675 MHz.
 
 ![Floorplan of the routed layout](doc/layout.png)
 
-Release 1.0 (commit 18cadf6) is **signed off**: `make signoff` from a clean checkout passed, with
-SIGNOFF PASS, and `signoff run --release` passed on the same build. Release 1.1 (commit 5b8a170)
-recovers area and idle power on the same outline, pin sides, macro placement and 16 chains. It is
-**signed off**: `make signoff` from a clean checkout of 5b8a170 passed, with SIGNOFF PASS and every
-own check, and `signoff run --record` and then `signoff run --release` passed on the same build
-(runs/signoff_1_1.rst). Its routed cell count misses the release's own target and stays open
-(below). Later commits add tests and records only, and change nothing that the layout is built
-from. The release notes are in
-[doc/release.rst](doc/release.rst).
+Release 1.0 (commit 18cadf6) is **signed off**: `make signoff` from a clean checkout passed,
+with SIGNOFF PASS, and `signoff run --release` passed on the same build. Release 1.1 (commit
+5b8a170) recovers area and idle power on the same outline, pin sides, macro placement and 16
+chains. It is **signed off**: `make signoff` from a clean checkout of 5b8a170 passed, with
+SIGNOFF PASS and every own check, and `signoff run --record` and then `signoff run --release`
+passed on the same build (runs/signoff_1_1.rst). On a later machine with sign-off 1.6d, `make
+signoff` from an empty build and then `signoff run --release` passed again with the same figures
+(same record). Its routed cell count misses the release's own target and stays open (below).
+Later commits add tests and records only, and change nothing that the layout is built from. The
+release notes are in [doc/release.rst](doc/release.rst).
 
 ## RTL freeze
 
