@@ -253,6 +253,60 @@ module icd_decoder_tb #(
     pending <= next_pending;
   end
 
+  // Check-node store at the macros' pins: each write lands at {region, layer, row/8}, the
+  // specification's address of the rows that the store's write request named, in the pass's
+  // region, and each macro takes those rows' 38-bit messages, as the check nodes gave them with
+  // the request, with bits 38 to 45 zero. A request is taken at the negedge before the edge that
+  // samples it, and its write must come at the next edge. This holds at every lane count,
+  // where the store is also written in passes that never read it.
+  bit          store_request = 1'b0;
+  bit          store_request_before = 1'b0;
+  logic [1:0]  store_layer = '0;
+  logic [1:0]  store_layer_before = '0;
+  logic [1:0]  store_group = '0;
+  logic [1:0]  store_group_before = '0;
+  logic [37:0] store_rows [8];
+  logic [37:0] store_rows_before [8];
+  int          store_writes = 0;
+
+  always @(negedge clk) begin
+    store_request_before = store_request;
+    store_layer_before = store_layer;
+    store_group_before = store_group;
+    store_rows_before = store_rows;
+    store_request = !rst && dut.u_store.write_valid;
+    store_layer = dut.u_store.write_layer;
+    store_group = dut.u_store.write_group;
+    for (int m = 0; m < 8; m++) begin
+      store_rows[m] = dut.u_store.messages[38*(8*store_group+m) +: 38];
+    end
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_store_check
+    always @(posedge clk) begin
+      if (!rst && dut.u_store.g_macro[m].u_rf.write_enable) begin
+        if (!store_request_before) begin
+          $error("check-node macro %0d written at cycle %0d with no write request an edge before", m, cycle);
+          errors++;
+        end else if (dut.u_store.g_macro[m].u_rf.write_address !== {region, store_layer_before, store_group_before}) begin
+          $error("check-node macro %0d written at address %0d at cycle %0d, want region %0d layer %0d group %0d", m,
+                 dut.u_store.g_macro[m].u_rf.write_address, cycle, region, store_layer_before, store_group_before);
+          errors++;
+        end else if (dut.u_store.g_macro[m].u_rf.write_data !== {8'd0, store_rows_before[m]}) begin
+          $error("check-node macro %0d written at cycle %0d with %h, want the messages %h", m, cycle,
+                 dut.u_store.g_macro[m].u_rf.write_data, {8'd0, store_rows_before[m]});
+          errors++;
+        end
+        if (m == 0) begin
+          store_writes++;
+        end
+      end else if (!rst && store_request_before) begin
+        $error("check-node macro %0d not written at cycle %0d after a write request", m, cycle);
+        errors++;
+      end
+    end
+  end
+
   // Schedule measurement
   int layer_starts = 0;
   int last_layer_start = 0;
@@ -432,6 +486,11 @@ module icd_decoder_tb #(
     $display("passes %0d (codeword %0d, zero %0d, strong %0d, random %0d), reset in mid-pass %0d, converged %0d, iterations 1/2/3: %0d/%0d/%0d",
              passes, kind_count[0], kind_count[1], kind_count[2], kind_count[3], reset_count, converged_count,
              iteration_count[1], iteration_count[2], iteration_count[3]);
+    $display("check-node store: %0d writes checked at the macros' pins", store_writes);
+    if (store_writes == 0) begin
+      $error("no check-node store write was seen");
+      errors++;
+    end
     if (!layer_period_steady || layer_period_seen != PERIOD) begin
       $error("layer period not steady at %0d cycles", PERIOD);
       errors++;
