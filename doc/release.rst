@@ -186,8 +186,10 @@ Open in release 1.1
   output of the block (``runs/mutant_survivors_1_1.rst``), and the argument for 100 rests on the
   schedule's margins rather than a proof. Mutant 98 holds both FFE history gates open in every
   cycle after reset, which no port shows. The canceller's unit bench now kills 97 and 100 at that
-  unit's ports, and the reset bench kills 98 at the gate enables, but unit benches do not count in
-  sign-off's mutant check.
+  unit's ports, the reset bench kills 98 at the gate enables, and the decoder's unit bench kills 4
+  and 24 at two lanes by its check of the check-node store's writes, but unit benches do not count
+  in sign-off's mutant check. 104 only adds store reads that the specification allows, and no test
+  fails on it.
 - The scan order by clock arrival doubles the chains' wire (144,207 um of hops against
   69,455 um), which makes the setup repair after stitching harder. An order by location inside
   each leaf group would likely keep hold and save the wire, and was not tried.
@@ -216,6 +218,9 @@ stand:
   count as a parameter and runs in CI's unit step. It passes at 2 lanes.
 - The canceller's unit bench gets two cases, a prefetch in the launch cycle and run inputs that
   change outside ``start``, which kill mutants 100 and 97 (``runs/mutant_survivors_1_1.rst``).
+- The decoder's unit bench checks every write of the check-node store at the macros' pins against
+  the specification's address map and the check nodes' messages. It passes at 8, 4 and 2 lanes in
+  both simulators and fails on mutants 4 and 24 at all three (``runs/mutant_survivors_1_1.rst``).
 - The record and release runs were repeated on the release build (above), and the hand-off views
   read back.
 - On a later machine with sign-off 1.6d, ``make signoff`` from an empty build folder at 87631e4

@@ -13,9 +13,11 @@ No.  Survivor                                            Outcome
 ===  ==================================================  ==================================================
 4    ``icd_decoder_store.sv:52``: ``pending_layer[0]``   cannot change an output at C = 2, where the
      stuck at 0                                          message store is written but never read. The
-                                                         decoder's unit bench fails on it at 8 and 4 lanes.
+                                                         decoder's unit bench fails on it at 8 and 4 lanes,
+                                                         and at 2 lanes by its store check.
 24   ``icd_rf_32x46.sv:12``: bit 25 of check-node macro  cannot change an output at C = 2, as for 4. The
-     1's write data inverted                             decoder's unit bench fails on it at 8 and 4 lanes.
+     1's write data inverted                             decoder's unit bench fails on it at 8 and 4 lanes,
+                                                         and at 2 lanes by its store check.
 97   ``icd_canceller.sv:160``: ``start`` stuck at 1 as   cannot change an output, since ``start_time``
      the load condition of ``pending_time``              changes only in a cycle of ``start``. The
                                                          canceller's unit bench now fails on it.
@@ -39,7 +41,10 @@ bench (commit 3d08bba) kill 97 and 100 at that unit's ports, and the unit bench 
 idle (``resets_at_idle.rst``) kills 98 by its check that every gate closes at idle (section
 "The reset bench on the survivors"). Both benches are in the default list of
 ``tests/unit/run.sh``, which CI runs in its unit step, but unit benches do not count in sign-off's
-check. 4, 24 and 104 stay without a test that fails at two lanes.
+check. The decoder's unit bench now also checks every write of the check-node store at the
+macros' pins against the specification's address map and the check nodes' messages, and fails on
+4 and 24 at all three lane counts (section "The check-node store check"). 104 stays without a test
+that fails on it: its extra reads are ones that the specification allows.
 
 The earlier draw
 ----------------
@@ -274,6 +279,46 @@ where every gate must be closed::
 So 98 has a test that fails on it, at the gate enables inside the block. The bench reads them by
 hierarchical names of the RTL, so it runs on the RTL only, and it does not count in sign-off's
 mutant check.
+
+The check-node store check
+--------------------------
+
+The decoder's unit bench (``tests/unit/icd_decoder_tb.sv``) now checks the check-node store at
+the pins of its eight macros. Each write must land at ``{region, layer, row/8}``, the address
+that the specification's memory table gives for the rows that the store's write request named,
+in the pass's region, at the edge after the request, and each macro must take those rows' 38-bit
+messages as the check nodes gave them with the request, with bits 38 to 45 zero. A request with
+no write, and a write with no request, fail too. The check holds whether or not a pass reads the
+store again, so it sees the store at two lanes, where nothing reads it.
+
+It was run with ``make decoder-unit`` (300 passes, seed 1) on the committed RTL, and in the
+project simulator (300 passes, seed 1, two threads) on copies with mutants 4, 24 and 104, built as
+in the section "Runs", with the bench of the commit that adds the check. The copies with 4 and 24
+also ran in Verilator at 2 lanes.
+
+=======  ======================================  ================================================
+RTL      Writes checked, 8 / 4 / 2 lanes         Outcome
+=======  ======================================  ================================================
+none     10,988 / 7,883 / 4,701 in the           ``BENCH PASS`` at every lane count in both
+         simulator, 10,633 / 7,917 / 4,744 in    simulators
+         Verilator
+4        every write fails                       ``BENCH FAIL`` at 8, 4 and 2 lanes (18,744
+                                                 errors at 2 lanes, all from the store check);
+                                                 Verilator stops at its first error at 2 lanes
+24       every write fails                       ``BENCH FAIL`` at 8, 4 and 2 lanes (4,701
+                                                 errors at 2 lanes, one for each write);
+                                                 Verilator stops at its first error at 2 lanes
+104      no failure                              ``BENCH PASS`` at every lane count
+=======  ======================================  ================================================
+
+The first errors at 2 lanes::
+
+    mutant 4:  check-node macro 0 written at address 16 at cycle 68, want region 1 layer 1 group 0
+    mutant 24: check-node macro 1 written at cycle 55 with 0032849ccf00, want the messages 0032869ccf00
+
+Mutant 104 issues store reads outside the prefetch window, which the specification allows ("In
+the first iteration of a pass the decoder ignores what it reads"), so no check of the reads was
+added for it; its cost is the macros' read power at two lanes.
 
 What was not run
 ----------------

@@ -99,7 +99,8 @@ Records:
 - ``resets_at_idle.rst``: the unit bench of both resets asserted at idle, its faults, its run
   on the routed netlist, and the smoke bench
 - ``mutant_survivors_1_1.rst``: release 1.1's six surviving mutants argued on its RTL, and the
-  canceller bench's cases that kill two of them, and the reset bench, which kills a third
+  canceller bench's cases that kill two of them, the reset bench, which kills a third, and the
+  decoder bench's store check, which kills two more
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the

@@ -55,3 +55,8 @@ The first mutation is a probe that the decoder's unit bench missed: a syndrome t
 group 15 alone arises from random decoding only rarely, since every column of the code meets
 three of the four layers. The syndrome bench now tests each such syndrome directly. The top-level
 bench and sign-off's mutant check were not run on this mutation.
+
+Later, the decoder bench gained a check of the check-node store at its macros' pins (address map
+and messages of every write). Its failing cases, mutants 4 and 24 of release 1.1's draw at every
+lane count, are recorded in "Surviving mutants of release 1.1", section "The check-node store
+check".

@@ -96,8 +96,9 @@ Release 1.1 has targets of its own, which stand beside the specification's limit
   the block (runs/mutant_survivors_1_1.rst). The argument for 100 rests on the schedule's
   margins, not a proof. Mutant 98 holds the FFE history gates open after reset, which no port
   shows. The canceller's unit bench kills 97 and 100 at that unit's ports, and the reset bench
-  kills 98 at the gate enables, but unit benches do not count in sign-off's mutant check; 4, 24
-  and 104 have no test that fails at two lanes.
+  kills 98 at the gate enables, and the decoder's unit bench now kills 4 and 24 at two lanes by
+  its check of the check-node store's writes, but unit benches do not count in sign-off's mutant
+  check. 104 only adds store reads that the specification allows, and no test fails on it.
 - Both resets asserted together at idle (release 1.1 review R2), which the locked bench leaves
   out, are tested by a unit bench on the RTL and on the routed netlist (runs/resets_at_idle.rst),
   but the netlist run is zero-delay, with the cells' functions only: no timed simulation of the
