@@ -215,8 +215,8 @@ of the netlist (``tests/cases/resets_ffe_gate_open.py``), the netlist's counterp
 
 The bench names the 16 cells by their flat names, so a netlist in which a wrapper's cell is
 named otherwise does not pass quietly: a copy with the arrival gate's cell renamed stopped the
-simulator's compile with exit status 1 (``u_control.u_arrival_gate.u_cell is not declared in the
-scope that the path reaches``), which fails the check.
+simulator's compile with exit status 1 at the bench's two lines that name that cell, which fails
+the check.
 
 The run is zero-delay: it checks the netlist's function through both resets, not the timing of
 the reset release.
