@@ -199,8 +199,9 @@ Open in release 1.1
 After release 1.1
 ~~~~~~~~~~~~~~~~~
 
-Later commits add tests and records. No file that the layout is built from changes (RTL,
-constraints, layout scripts or the tools include), so release 1.1's layout and every figure above
+Later commits add tests, checks and records. No file that the layout is built from changes (RTL,
+constraints, layout scripts or the synthesis and layout make include ``tools/tools.mk``; only the
+simulator's include gained a netlist command line), so release 1.1's layout and every figure above
 stand:
 
 - A unit bench asserts both resets together at idle in functional mode, the case of review R2 that

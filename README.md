@@ -17,8 +17,8 @@ SIGNOFF PASS and every own check, and `signoff run --record` and then `signoff r
 passed on the same build (runs/signoff_1_1.rst). On a later machine with sign-off 1.6d, `make
 signoff` from an empty build and then `signoff run --release` passed again with the same figures
 (same record). Its routed cell count misses the release's own target and stays open (below).
-Later commits add tests and records only, and change nothing that the layout is built from. The
-release notes are in [doc/release.rst](doc/release.rst).
+Later commits add tests, checks and records only, and change nothing that the layout is built
+from. The release notes are in [doc/release.rst](doc/release.rst).
 
 ## RTL freeze
 
