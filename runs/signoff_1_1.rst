@@ -129,9 +129,8 @@ cells, 20,164 um2 of cell area and 1,152,210 um of wire. The release's own row
 Repeated on a later machine, with sign-off 1.6d
 -----------------------------------------------
 
-The build folders of the runs above did not survive into a later session, which ran on a fresh
-machine of the same kind with sign-off 1.6d. The release was therefore rebuilt and judged again
-there. A fresh clone of commit 87631e4, whose layout inputs equal the release commit's (``git
+The build folders of the runs above were not kept. The release was later rebuilt and judged
+again on a fresh machine of the same kind, with sign-off 1.6d. A fresh clone of commit 87631e4, whose layout inputs equal the release commit's (``git
 diff 5b8a170 87631e4`` touches records, documents, unit benches and two check scripts only), had
 ``build/`` linked to an empty folder under the cache, and ``make signoff SIGNOFF_JOBS=10`` ran
 there with an empty ``HOME``. It passed in 93 minutes, 25 of them the layout from synthesis to the
