@@ -3,6 +3,8 @@ takes its scan input from the net before its predecessor, so the chain skips tha
 import re
 import sys
 
+from netlist_pins import pin_connection, reconnect
+
 CHAIN = 3
 MEMBER = 800
 
@@ -20,17 +22,6 @@ def chain_members(report_path, wanted):
     return members
 
 
-def scan_input(netlist, name):
-    # Escaped names end with a space in Verilog
-    statement = re.search(r"\\" + re.escape(name) + r" +\((.*?)\);", netlist, re.S)
-    if not statement:
-        sys.exit(f"no instance {name} in the netlist")
-    pin = re.search(r"\.SI\(([^)]*)\)", statement.group(1))
-    if not pin:
-        sys.exit(f"instance {name} has no SI connection")
-    return statement, pin
-
-
 def main(netlist_path, report_path, out_path):
     with open(netlist_path) as handle:
         netlist = handle.read()
@@ -38,15 +29,13 @@ def main(netlist_path, report_path, out_path):
     skipped = members[MEMBER - 1]
     broken = members[MEMBER]
 
-    _, skipped_pin = scan_input(netlist, skipped)
-    statement, pin = scan_input(netlist, broken)
-    start = statement.start(1) + pin.start(1)
-    end = statement.start(1) + pin.end(1)
-    netlist = netlist[:start] + skipped_pin.group(1) + netlist[end:]
+    # Escaped names carry their backslash in the netlist
+    _, _, skipped_net = pin_connection(netlist, "\\" + skipped, "SI")
+    netlist, _ = reconnect(netlist, "\\" + broken, "SI", skipped_net)
 
     with open(out_path, "w") as handle:
         handle.write(netlist)
-    print(f"chain {CHAIN}: {broken} takes SI from {skipped_pin.group(1)}, skipping {skipped}")
+    print(f"chain {CHAIN}: {broken} takes SI from {skipped_net}, skipping {skipped}")
 
 
 if __name__ == "__main__":

@@ -3,6 +3,8 @@ of the chain report has its clock tied high, so that it never opens and its chai
 import re
 import sys
 
+from netlist_pins import reconnect
+
 
 def first_lockup(report_path):
     chain = None
@@ -21,19 +23,11 @@ def main(netlist_path, report_path, out_path):
     with open(netlist_path) as handle:
         netlist = handle.read()
     chain, name = first_lockup(report_path)
-    statement = re.search(r"\s" + re.escape(name) + r" +\((.*?)\);", netlist, re.S)
-    if not statement:
-        sys.exit(f"no instance {name} in the netlist")
-    pin = re.search(r"\.CLK\(([^)]*)\)", statement.group(1))
-    if not pin:
-        sys.exit(f"instance {name} has no CLK connection")
-    start = statement.start(1) + pin.start(1)
-    end = statement.start(1) + pin.end(1)
-    netlist = netlist[:start] + "1'b1" + netlist[end:]
+    netlist, net = reconnect(netlist, name, "CLK", "1'b1")
 
     with open(out_path, "w") as handle:
         handle.write(netlist)
-    print(f"chain {chain}: lockup latch {name} clocked from 1'b1 in place of {pin.group(1)}")
+    print(f"chain {chain}: lockup latch {name} clocked from 1'b1 in place of {net}")
 
 
 if __name__ == "__main__":
