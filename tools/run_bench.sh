@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tools/run_bench.sh [verilator|poppy|xcheck] [test ...]
-# BENCH_RTL_LIST and BENCH_OUT name another RTL file list and output folder.
+# BENCH_RTL_LIST, BENCH_TB_LIST and BENCH_OUT name another RTL list, bench list and output folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,7 +37,7 @@ if [ $# -gt 0 ]; then
   runs=("${selected[@]}")
 fi
 
-sources=(-f "${BENCH_RTL_LIST:-rtl/files.f}" -f tb/files.f)
+sources=(-f "${BENCH_RTL_LIST:-rtl/files.f}" -f "${BENCH_TB_LIST:-tb/files.f}")
 status=0
 
 # The simulator's own closing lines start with "- "
