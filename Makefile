@@ -20,6 +20,7 @@ include tests/power/power.mk
 include tools/simulate.mk
 include tests/unit/decoder.mk
 include tests/unit/resets_netlist.mk
+include eco/eco1.mk
 
 # A bare make builds the layout, not the first target of an include
 .DEFAULT_GOAL := flow
