@@ -28,9 +28,71 @@ $(ECO1_TB_LIST): eco/tb.patch tb/files.f $(TB_FILES)
 	$(call eco1_copy,tb,eco/tb.patch)
 
 # The patched RTL through the block's synthesis, in a build folder of its own
-eco1_synth: $(ECO1_RTL_LIST)
-	$(MAKE) synth BUILD=$(ECO1)/flow RTL_FILE_LIST=$(ECO1_RTL_LIST)
+eco1_synth: $(ECO1_NETLIST)
 
 # The patched bench on the patched RTL, in the bench's simulator runs
 eco1_bench: $(ECO1_RTL_LIST) $(ECO1_TB_LIST)
 	BENCH_RTL_LIST=$(ECO1_RTL_LIST) BENCH_TB_LIST=$(ECO1_TB_LIST) BENCH_OUT=$(ECO1)/tb_run tools/run_bench.sh verilator
+
+# Layout stages of the ECO, each from the database of the one before
+# The start is release 1.1's finished database, built by the block's flow. Its folder is
+# fixed here, since the finish rules run again with BUILD set to the ECO's folder.
+ECO1_FLOW := $(ECO1)/flow
+ECO1_LOGS := $(ECO1_FLOW)/logs
+ECO1_REPORTS := $(ECO1_FLOW)/reports
+ECO1_START_BUILD := build/flow
+ECO1_START_DB := $(ECO1_START_BUILD)/final.odb
+ECO1_COMMON := flow/eco1/common.tcl flow/corners.tcl flow/summary.tcl $(LAYOUT_COMMON) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT)
+ECO1_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_64x64.lef fakeregfile_128x64.lef fakeram7_256x32.lef)
+ECO1_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ SIMPLE AO OA INVBUF,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+# The signals' expressions hold no spaces, since make splits the list at them
+
+# The hand-made terms read these values, each from the nearest start net that carries it
+ECO1_SIGNALS := \
+  "core_run=mux(P('test_mode'),P('rst_n'),Q('u_control.u_core_reset_sync.stage_two\$$_DFF_P_'))" \
+  "axi_run=mux(P('test_mode'),P('axi_rst_n'),Q('u_control.u_axi_reset_sync.stage_two\$$_DFF_P_'))" \
+  "arready=Q('u_axi_regs.s_axi_arready\$$_DFF_P_')" \
+  "awready=Q('u_axi_regs.s_axi_awready\$$_DFF_P_')" \
+  "ar_word_1=Q('u_axi_regs.ar_word[1]\$$_DFF_P_')" \
+  "ar_word_3=Q('u_axi_regs.ar_word[3]\$$_DFF_P_')" \
+  "aw_word_3=Q('u_axi_regs.aw_word[3]\$$_DFF_P_')"
+
+$(ECO1_FLOW)/eco1_cones.tcl: $(ECO1_NETLIST) $(ECO1_START_BUILD)/final.v flow/eco1/cones.py flow/eco1/netlist.py
+	@mkdir -p $(ECO1_LOGS)
+	$(PYTHON_EXE) flow/eco1/cones.py --new $(ECO1_NETLIST) --start $(ECO1_START_BUILD)/final.v --tcl $@ \
+	  --lef $(ECO1_LEFS) --lib $(ECO1_LIBS) $(foreach signal,$(ECO1_SIGNALS),--signal $(signal)) \
+	  > $(ECO1_LOGS)/eco1_cones.log 2>&1 || { cat $(ECO1_LOGS)/eco1_cones.log; exit 1; }
+	@cat $(ECO1_LOGS)/eco1_cones.log
+
+$(ECO1_NETLIST): $(ECO1_RTL_LIST) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
+	$(MAKE) synth BUILD=$(ECO1_FLOW) RTL_FILE_LIST=$(ECO1_RTL_LIST)
+
+# $(call eco1_stage,STAGE,SCRIPT,INPUTS)
+define eco1_stage
+$(ECO1_FLOW)/sums/$(1).sum: $(2) $(ECO1_COMMON) $(3) FORCE
+	$$(call content_sum,$(LAYOUT_VERSION) threads $(LAYOUT_THREADS))
+
+$(ECO1_FLOW)/$(1).odb: $(ECO1_FLOW)/sums/$(1).sum
+	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
+	export BUILD_DIR=$(abspath $(ECO1_FLOW)) REPORT_DIR=$(abspath $(ECO1_REPORTS)) ECO_START_DB=$(abspath $(ECO1_START_DB)) \
+	  ECO_START_CHAINS=$(abspath $(ECO1_START_BUILD)/scan_chains.txt) ECO_CONES=$(abspath $(ECO1_FLOW)/eco1_cones.tcl); \
+	  $$(call layout,$(2),$(ECO1_LOGS)/$(1).log)
+endef
+
+$(eval $(call eco1_stage,15_eco1_place,flow/eco1/place.tcl,$(ECO1_START_DB) $(ECO1_START_BUILD)/scan_chains.txt $(ECO1_FLOW)/eco1_cones.tcl))
+
+.PHONY: eco1_place
+eco1_place: $(ECO1_FLOW)/15_eco1_place.odb
+$(eval $(call eco1_stage,16_eco1_route,flow/eco1/route.tcl,$(ECO1_FLOW)/15_eco1_place.odb))
+
+.PHONY: eco1_route
+eco1_route: $(ECO1_FLOW)/16_eco1_route.odb
+$(eval $(call eco1_stage,17_eco1_fill,flow/eco1/fill.tcl,$(ECO1_FLOW)/16_eco1_route.odb))
+
+# Finished ECO layout and its hand-off views, by the block's own finish rules
+.PHONY: eco1 eco1_final
+eco1: eco1_final
+eco1_final: $(ECO1_FLOW)/17_eco1_fill.odb
+	$(MAKE) final BUILD=$(ECO1_FLOW) FINISH_DB=$(ECO1_FLOW)/17_eco1_fill.odb

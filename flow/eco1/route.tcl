@@ -1,0 +1,107 @@
+# ECO 1 routing and repair
+# The detailed route keeps every sound wire of the start database and wires the nets that
+# the edits touched. The whole block is then extracted and timed, and what fails is repaired
+# with new buffers and new cells only: start cells are locked in place and left untouched.
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/eco1/common.tcl
+read_db $::env(BUILD_DIR)/15_eco1_place.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set start_names [read_start_cells]
+set locked [lock_start_cells $start_names]
+
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC_FILE)
+set_propagated_clock [all_clocks]
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $::env(REPORT_DIR)/eco1_route_drc.rpt \
+  -verbose 1
+
+# Worst paths through the new cells
+# Read on the extracted wires before repair and again after it.
+proc new_cell_paths {file} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match eco1_read_data_* [$inst getName]] || [string match eco1_read_response [$inst getName]] \
+      || [string match eco1_write_response [$inst getName]]} {
+      lappend pins [get_pins "[$inst getName]/Y"]
+    }
+  }
+  set flops [get_cells -quiet {u_output.rescued_count* u_output.count_rescued*}]
+  report_checks -corner slow -path_delay max -through $pins -group_path_count 5 -digits 1 > $file.setup.rpt
+  report_checks -corner fast -path_delay min -through $pins -group_path_count 5 -digits 1 > $file.hold.rpt
+  report_checks -corner slow -path_delay max -to $flops -group_path_count 5 -digits 1 >> $file.setup.rpt
+  report_checks -corner fast -path_delay min -to $flops -group_path_count 5 -digits 1 >> $file.hold.rpt
+}
+
+proc extract_and_read {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/$name.spef
+  read_spef $::env(BUILD_DIR)/$name.spef
+}
+
+extract_and_read 16_eco1_route_before
+new_cell_paths $::env(REPORT_DIR)/eco1_new_paths_before
+report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/eco1_route_setup_before.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/eco1_route_hold_before.rpt
+write_summary 16_eco1_route_before
+
+# Repair on the extracted wires
+# The flow's guard bands: 10 ps of setup at SS and 5 ps of hold at FF in functional mode.
+# Start cells may only change threshold, to a twin of the same footprint, so the first
+# rounds swap thresholds alone. Then start cells are dont_touch, and the repair buffers nets
+# and sizes and places only new cells. Hold pads only the ends under the margin, not the
+# narrow ones that meet it, which release 1.1 signed off as they are. The electrical repair
+# is left out, since no pin is over a limit.
+# The macros' constant pins keep their tie cells: the repair would give groups of them new ones
+set tie_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tie_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+foreach net $tie_nets {
+  set_dont_touch [get_nets $net]
+}
+eco_repair_thresholds 10
+foreach name $start_names {
+  set_dont_touch [get_cells $name]
+}
+eco_repair_new_cells 10 5
+foreach name $start_names {
+  unset_dont_touch [get_cells $name]
+}
+
+# Checks of the wires, as after the block's detailed route
+set antenna_nets [check_antennas -report_file $::env(REPORT_DIR)/eco1_route_antenna.rpt]
+eco_check_routes $::env(REPORT_DIR)/eco1_route_drc.rpt
+set handle [open $::env(REPORT_DIR)/eco1_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+puts "ECO route: $markers router markers, $antenna_nets antenna violations"
+
+release_start_cells $locked
+write_db $::env(BUILD_DIR)/16_eco1_route.odb
+write_def $::env(BUILD_DIR)/16_eco1_route.def
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $::env(BUILD_DIR)/16_eco1_route.v
+
+extract_and_read 16_eco1_route
+new_cell_paths $::env(REPORT_DIR)/eco1_new_paths_after
+report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/eco1_route_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/eco1_route_hold.rpt
+write_summary 16_eco1_route
+
+set handle [open $::env(REPORT_DIR)/16_eco1_route.summary.rpt a]
+puts $handle "router_markers $markers"
+puts $handle "antenna_violations $antenna_nets"
+close $handle
