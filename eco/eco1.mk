@@ -66,7 +66,8 @@ $(ECO1_FLOW)/eco1_cones.tcl: $(ECO1_NETLIST) $(ECO1_START_BUILD)/final.v flow/ec
 	  > $(ECO1_LOGS)/eco1_cones.log 2>&1 || { cat $(ECO1_LOGS)/eco1_cones.log; exit 1; }
 	@cat $(ECO1_LOGS)/eco1_cones.log
 
-$(ECO1_NETLIST): $(ECO1_RTL_LIST) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
+# The synthesis rule decides by its content sum whether to run, so it is always asked
+$(ECO1_NETLIST): $(ECO1_RTL_LIST) FORCE
 	$(MAKE) synth BUILD=$(ECO1_FLOW) RTL_FILE_LIST=$(ECO1_RTL_LIST)
 
 # $(call eco1_stage,STAGE,SCRIPT,INPUTS)

@@ -69,10 +69,22 @@ proc net_distance {net x y} {
   return $best
 }
 
-# Of several start nets that carry one value, the one whose signal can arrive first at the
-# new cell: its arrival at SS plus 4 ps for every micron of wire still to go. The weight is
-# that of a small driver's long wire, so a buffer tree's root, early but far, loses to a
-# leaf near by, and its other loads keep their timing.
+# Of several start nets that carry one value, the nearest to the new cell, where a start net
+# of the same distance within a micron wins by 10 ps of earlier arrival at SS. Where the
+# value has a buffer tree, only nets that a buffer or inverter of drive 2 or more drives are
+# taken, so the tree's root gate keeps its single load and the tree its timing.
+proc tree_nets {names} {
+  set block [ord::get_db_block]
+  set strong {}
+  foreach name $names {
+    set driver [driver_of [$block findNet $name]]
+    if {$driver ne "" && [regexp {^(BUF|INV)x([2-9]|\d\d)} [[[$driver getInst] getMaster] getName]]} {
+      lappend strong $name
+    }
+  }
+  expr {[llength $strong] > 0 && [llength $names] > 1 ? $strong : $names}
+}
+
 proc net_arrival {net} {
   set driver [driver_of $net]
   if {$driver eq ""} {
@@ -93,7 +105,7 @@ proc net_arrival {net} {
 proc nearest_net {names x y} {
   set block [ord::get_db_block]
   set best ""
-  foreach name $names {
+  foreach name [tree_nets $names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "start net $name is missing"
@@ -102,7 +114,7 @@ proc nearest_net {names x y} {
     if {$distance eq ""} {
       continue
     }
-    set cost [expr {[net_arrival $net] + 4.0 * [ord::dbu_to_microns $distance]}]
+    set cost [expr {[ord::dbu_to_microns $distance] + [net_arrival $net] / 10.0}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net]
     }
@@ -164,14 +176,16 @@ proc add_cell {name master pins} {
   return $inst
 }
 
-# New registers as scan flops, the SDFH twin of the synthesized DFFHQN
+# New registers as scan flops, the SDFH twin of the synthesized DFFHQN, at drive 2 at least.
+# The counter's carry chain starts at every bit's QN, which drives its own chain gate, the
+# next bit's chain gate and the read path, so drive 1 is too slow there.
 set new_registers {}
 foreach entry $eco_registers {
   lassign $entry name master pins
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     error "new register $name is a $master, which has no scan twin"
   }
-  add_cell $name SDFHx${drive}_ASAP7_75t_$vt $pins
+  add_cell $name SDFHx[expr {max($drive, 2)}]_ASAP7_75t_$vt $pins
   lappend new_registers [escaped $name]
 }
 foreach entry $eco_cells {
@@ -316,6 +330,19 @@ proc start_points {reference x y} {
   if {$net eq "" || $net eq "NULL"} {
     return {}
   }
+
+  # A start value pulls only from its nearest pin: a tree's net may spread over the die
+  if {$kind in {start signal}} {
+    set best ""
+    foreach iterm [$net getITerms] {
+      lassign [centre [$iterm getInst]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [list $px $py]]
+      }
+    }
+    return [expr {$best eq "" ? {} : [list [lindex $best 1]]}]
+  }
   set points {}
   foreach iterm [$net getITerms] {
     lappend points [centre [$iterm getInst]]
@@ -369,23 +396,28 @@ for {set round 0} {$round < 10} {incr round} {
 }
 
 # Connections, each start net chosen from the cell's place
-# A start value that more than three new pins read comes through a buffer of its own at
-# their centre, so the start net gains one load. Release 1.1's reset tree, for one, keeps
-# its timing.
+# A start value that more than three new pins near each other read comes through a buffer
+# of its own at their centre, so the start net gains one load. Release 1.1's reset tree,
+# for one, keeps its timing.
+# Readers are grouped by value and by a 30 um square of the die.
+set square [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set readers {}
 dict for {name pins} $new_cells {
+  lassign [dict get $place $name] x y
   foreach {pin reference} $pins {
     if {[lindex $reference 0] eq "signal"} {
       set reference [list start [dict get $eco_signals [lindex $reference 1]]]
     }
     if {[lindex $reference 0] eq "start"} {
-      dict lappend readers [lsort [lindex $reference 1]] [list $name $pin]
+      set key [list [lsort [lindex $reference 1]] [expr {$x / $square}] [expr {$y / $square}]]
+      dict lappend readers $key [list $name $pin]
     }
   }
 }
 set tap_index 0
 set tapped {}
-dict for {candidates pins} $readers {
+dict for {key pins} $readers {
+  set candidates [lindex $key 0]
   if {[llength $pins] <= 3} {
     continue
   }
@@ -422,10 +454,12 @@ dict for {name pins} $new_cells {
   }
 }
 
-# Clock leaf
-# The new registers get a leaf buffer of their own, a twin of the leaf that clocks the
-# FRAMING counter, driven from that leaf's own parent net on the output gate's tree. The
-# leaf of the PCS port registers keeps its load.
+# Clock leaves
+# The new registers get leaf buffers of their own, twins of the leaf that clocks the
+# FRAMING counter, driven from that leaf's own parent net on the output gate's tree. Each
+# takes at most 20 of them, split west to east, since one leaf of 33 gives a slew at the
+# clock pins that slows their clock-to-output by some 60 ps. The leaf of the PCS port
+# registers keeps its load.
 set twin_flop [$block findInst {u_output.framing_count[0]$_DFFE_PP_}]
 set twin_leaf [[$twin_flop findITerm CLK] getNet]
 set twin_buffer [[driver_of $twin_leaf] getInst]
@@ -442,24 +476,30 @@ while {1} {
   }
   set trace [[$inst findITerm A] getNet]
 }
-set leaf [odb::dbInst_create $block [$twin_buffer getMaster] eco1_clock_leaf]
-set leaf_net [odb::dbNet_create $block eco1_clock_leaf]
-$leaf_net setSigType CLOCK
-[$leaf findITerm A] connect $parent
-[$leaf findITerm Y] connect $leaf_net
-foreach name $new_registers {
-  [[$block findInst $name] findITerm CLK] connect $leaf_net
+set by_x [lsort -integer -index 1 [lmap name $new_registers {list $name [lindex [dict get $place $name] 0]}]]
+set leaf_count [expr {([llength $by_x] + 19) / 20}]
+for {set leaf_index 0} {$leaf_index < $leaf_count} {incr leaf_index} {
+  set first [expr {$leaf_index * [llength $by_x] / $leaf_count}]
+  set last [expr {($leaf_index + 1) * [llength $by_x] / $leaf_count - 1}]
+  set members [lmap item [lrange $by_x $first $last] {lindex $item 0}]
+  set leaf [odb::dbInst_create $block [$twin_buffer getMaster] eco1_clock_leaf_$leaf_index]
+  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_$leaf_index]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $parent
+  [$leaf findITerm Y] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach name $members {
+    [[$block findInst $name] findITerm CLK] connect $leaf_net
+    lassign [dict get $place $name] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict set place eco1_clock_leaf_$leaf_index [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  dict set new_cells eco1_clock_leaf_$leaf_index {}
+  puts "ECO clock leaf $leaf_index: [llength $members] flops"
 }
-set sum_x 0
-set sum_y 0
-foreach name $new_registers {
-  lassign [dict get $place $name] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-dict set place eco1_clock_leaf [list [expr {$sum_x / [llength $new_registers]}] [expr {$sum_y / [llength $new_registers]}]]
-dict set new_cells eco1_clock_leaf {}
-puts "ECO clock leaf: [[$twin_buffer getMaster] getName] from [$parent getName], beside [$twin_buffer getName] on [$twin_leaf getName]"
+puts "ECO clock leaves: [[$twin_buffer getMaster] getName] from [$parent getName], beside [$twin_buffer getName] on [$twin_leaf getName]"
 
 # Legal places in the free sites
 dict for {name point} $place {
@@ -649,7 +689,6 @@ puts "ECO global route: $followed"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco1_congestion.rpt
 
 release_start_cells $locked
-write_summary 15_eco1_place
 write_db $::env(BUILD_DIR)/15_eco1_place.odb
 write_def $::env(BUILD_DIR)/15_eco1_place.def
 write_verilog -remove_cells TAPCELL_ASAP7_75t_R $::env(BUILD_DIR)/15_eco1_place.v

@@ -82,6 +82,75 @@ foreach name $start_names {
   unset_dont_touch [get_cells $name]
 }
 
+# Threshold swaps at the last ends under the margin
+# Release 1.1's own lever, run the other way: on the worst path of each end under the setup
+# margin at SS, the data cells with the longest delays go to their SLVT twin, of the same
+# footprint, one at a time until the end meets the margin. An end's swaps are taken back if
+# hold at FF falls under the smaller of its start and the 5 ps margin. Flops and clock cells
+# keep their thresholds, as the tree was built for them.
+proc path_cells {end} {
+  set block [ord::get_db_block]
+  set cells {}
+  set previous ""
+  foreach point [get_property $end points] {
+    set arrival [get_property $point arrival]
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set inst [$block findInst [file dirname [get_full_name $pin]]]
+      if {$inst ne "NULL"} {
+        set master [$inst getMaster]
+        set output [[$inst findITerm [file tail [get_full_name $pin]]] getNet]
+        if {![regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]] && [$output getSigType] ne "CLOCK"
+            && [regexp {_ASAP7_75t_(R|L)$} [$master getName]]} {
+          lappend cells [list [expr {$arrival - $previous}] $inst]
+        }
+      }
+    }
+    set previous $arrival
+  }
+  lmap item [lsort -real -decreasing -index 0 $cells] {lindex $item 1}
+}
+
+extract_and_read 16_eco1_route_repaired
+set setup_margin 10.0
+set hold_floor [expr {min(5.0, [worst_slack -min -corner fast])}]
+set swapped 0
+for {set round 0} {$round < 5} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
+  set changed 0
+  foreach end $ends {
+    set endpoint [$end endpoint]
+    set moves {}
+    foreach inst [path_cells $end] {
+      if {[get_property $endpoint slack_max] >= $setup_margin} {
+        break
+      }
+      set master [$inst getMaster]
+      set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [$master getName] _ASAP7_75t_SL]]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        lappend moves [list $inst $master]
+      }
+    }
+    if {[llength $moves] == 0} {
+      continue
+    }
+    if {[worst_slack -min -corner fast] < $hold_floor} {
+      foreach move $moves {
+        [lindex $move 0] swapMaster [lindex $move 1]
+      }
+    } else {
+      incr swapped [llength $moves]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts [format "ECO thresholds: %d cells to SLVT, setup %.1f ps at SS, hold %.1f ps at FF" $swapped \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
 # Checks of the wires, as after the block's detailed route
 set antenna_nets [check_antennas -report_file $::env(REPORT_DIR)/eco1_route_antenna.rpt]
 eco_check_routes $::env(REPORT_DIR)/eco1_route_drc.rpt
