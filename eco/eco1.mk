@@ -8,7 +8,7 @@ ECO1_TB_LIST := $(ECO1)/tb/files.f
 ECO1_NETLIST := $(ECO1)/flow/synth/$(TOP).v
 TB_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' tb/files.f 2>/dev/null)
 
-.PHONY: eco1_sources eco1_synth eco1_bench
+.PHONY: eco1_sources eco1_synth eco1_bench eco1_bench_bad
 
 eco1_sources: $(ECO1_RTL_LIST) $(ECO1_TB_LIST)
 
@@ -97,3 +97,25 @@ $(eval $(call eco1_stage,17_eco1_fill,flow/eco1/fill.tcl,$(ECO1_FLOW)/16_eco1_ro
 eco1: eco1_final
 eco1_final: $(ECO1_FLOW)/17_eco1_fill.odb
 	$(MAKE) final BUILD=$(ECO1_FLOW) FINISH_DB=$(ECO1_FLOW)/17_eco1_fill.odb
+
+# The patched bench must fail on a copy of the patched RTL whose RESCUED read answers OKAY under
+# CORE_RESET, in the four-state runs, by its own message
+ECO1_BAD := $(ECO1)/bad
+
+eco1_bench_bad: $(ECO1_RTL_LIST) $(ECO1_TB_LIST)
+	rm -rf $(ECO1_BAD)
+	@mkdir -p $(ECO1_BAD)
+	cp -r $(ECO1)/rtl $(ECO1_BAD)/rtl
+	sed -i '/assign read_error/,+1 s/ar_word <= RESCUED_WORD)));/ar_word < RESCUED_WORD)));/' $(ECO1_BAD)/rtl/icd_axi_regs.sv
+	@if cmp -s $(ECO1)/rtl/icd_axi_regs.sv $(ECO1_BAD)/rtl/icd_axi_regs.sv; then \
+	  echo "the counter term of the read error decode was not found"; exit 1; \
+	fi
+	sed 's|^$(ECO1)/rtl/|$(ECO1_BAD)/rtl/|' $(ECO1_RTL_LIST) > $(ECO1_BAD)/rtl/files.f
+	@if BENCH_RTL_LIST=$(ECO1_BAD)/rtl/files.f BENCH_TB_LIST=$(ECO1_TB_LIST) BENCH_OUT=$(ECO1_BAD)/bench \
+	  tools/run_bench.sh xcheck > $(ECO1_BAD)/bench.out 2>&1; then \
+	  cat $(ECO1_BAD)/bench.out; echo "the patched bench passed RESCUED read under CORE_RESET"; exit 1; \
+	elif grep -h 'BENCH FAIL: access to 020 while CORE_RESET answered 0' $(ECO1_BAD)/bench/*.log; then \
+	  echo "the patched bench failed on the bad case, as it must"; \
+	else \
+	  cat $(ECO1_BAD)/bench.out; echo "the patched bench failed on the bad case for another reason"; exit 1; \
+	fi
