@@ -684,8 +684,7 @@ foreach inst [$block getInsts] {
 close $added
 
 # Global routes of the touched nets
-set followed [eco_route_edits]
-puts "ECO global route: $followed"
+eco_route_edits
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco1_congestion.rpt
 
 release_start_cells $locked

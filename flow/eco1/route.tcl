@@ -170,6 +170,37 @@ report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $::en
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/eco1_route_hold.rpt
 write_summary 16_eco1_route
 
+# Lengths of the nets that a new cell drives or reads, longest first
+set block [ord::get_db_block]
+set start_set {}
+foreach name $start_names {
+  dict set start_set $name 1
+}
+set lengths {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_set [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  set wire [$net getWire]
+  if {$touched && $wire ne "NULL"} {
+    lappend lengths [list [ord::dbu_to_microns [$wire getLength]] [$net getName] [llength [$net getITerms]]]
+  }
+}
+set handle [open $::env(REPORT_DIR)/eco1_new_nets.rpt w]
+puts $handle [format "%-10s %-6s %s" length_um pins net]
+foreach entry [lsort -real -decreasing -index 0 $lengths] {
+  puts $handle [format "%-10.1f %-6d %s" {*}[lreplace $entry 1 2 [lindex $entry 2] [lindex $entry 1]]]
+}
+close $handle
+puts "ECO nets touched: [llength $lengths], longest [lindex [lsort -real -decreasing -index 0 $lengths] 0]"
+
 set handle [open $::env(REPORT_DIR)/16_eco1_route.summary.rpt a]
 puts $handle "router_markers $markers"
 puts $handle "antenna_violations $antenna_nets"
