@@ -119,3 +119,12 @@ eco1_bench_bad: $(ECO1_RTL_LIST) $(ECO1_TB_LIST)
 	else \
 	  cat $(ECO1_BAD)/bench.out; echo "the patched bench failed on the bad case for another reason"; exit 1; \
 	fi
+
+# Picture of the ECO layout with the cells that it added marked
+$(ECO1_FLOW)/final_marked.png: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/eco1_new_cells.txt $(PICTURE_SCRIPTS)
+	export PICTURE_MARKS=$(abspath $(ECO1_FLOW)/eco1_new_cells.txt); \
+	  $(call picture,$(ECO1_FLOW)/final.def,$@,$(ECO1_LOGS)/final_marked_picture.log)
+
+.PHONY: eco1_picture
+eco1_picture: $(ECO1_FLOW)/final_marked.png
+	convert $< -resize 560x -colors 64 -strip doc/layout_eco1.png

@@ -48,6 +48,7 @@ cells = []
 macros = []
 pins = []
 clock_cells = []
+marks = []
 with open(arguments.table) as table:
     for line in table:
         fields = line.split()
@@ -63,6 +64,8 @@ with open(arguments.table) as table:
             pins.append((fields[1], fields[2], db.DPoint(float(fields[3]), float(fields[4]))))
         elif fields[0] == "clock":
             clock_cells.append((fields[1], fields[2], db.DBox(*map(float, fields[4:8]))))
+        elif fields[0] == "mark":
+            marks.append(db.DBox(*map(float, fields[1:5])))
         else:
             sys.exit(f"unknown line in {arguments.table}: {line.strip()}")
 
@@ -223,6 +226,12 @@ if buffers:
 else:
     ring = min(ring_boxes, key=lambda piece: min(piece.center().distance(point) for point in clock_pins))
     root_name = "ROOT CLOCK GATES"
+
+# Marked cells, drawn large enough to be seen at the picture's scale
+if marks:
+    mark_shapes = layer("#e0007a", "#000000")
+    for box in marks:
+        mark_shapes.insert(box.enlarged(0.8 * scale, 0.8 * scale))
 
 # Labels
 # Text comes from KLayout's own font as polygons, with a white halo behind it. Each label

@@ -188,4 +188,24 @@ foreach name $cells {
   set cell_unit [expr {[info exists unit($name)] ? $unit($name) : "none"}]
   puts $table "cell $cell_unit $box($name)"
 }
+
+# Cells to mark, such as those an ECO added, from a list of instance names
+if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
+  set handle [open $::env(PICTURE_MARKS)]
+  set marked 0
+  foreach line [split [string trim [read $handle]] "\n"] {
+    set name [lindex $line 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell $name to mark"
+    }
+    puts $table "mark [microns [$inst getBBox]]"
+    incr marked
+  }
+  close $handle
+  puts "Marked cells: $marked"
+}
 close $table

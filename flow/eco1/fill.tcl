@@ -8,21 +8,24 @@ read_db $::env(BUILD_DIR)/16_eco1_route.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Boxes of the new cells, by row
+# Boxes of the new cells, by row, and their list with masters and places
 set start_names {}
 foreach name [read_start_cells] {
   dict set start_names $name 1
 }
 set new_boxes {}
 set new_count 0
+set added [open $::env(BUILD_DIR)/eco1_new_cells.txt w]
 foreach inst [$block getInsts] {
   if {[dict exists $start_names [$inst getName]] || [[$inst getMaster] isFiller]} {
     continue
   }
   set box [$inst getBBox]
   dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  puts $added "[$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]"
   incr new_count
 }
+close $added
 
 # Start fillers back, unless a new cell covers them
 set handle [open $::env(BUILD_DIR)/eco1_fillers.txt]

@@ -670,19 +670,6 @@ foreach chain $chains {
 }
 close $report
 
-# New cells and what they connect to
-set added [open $::env(BUILD_DIR)/eco1_new_cells.txt w]
-set start_names {}
-foreach name [read_start_cells] {
-  dict set start_names $name 1
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_names [$inst getName]]} {
-    puts $added "[$inst getName] [[$inst getMaster] getName] [join [centre $inst]]"
-  }
-}
-close $added
-
 # Global routes of the touched nets
 eco_route_edits
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco1_congestion.rpt
