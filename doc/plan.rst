@@ -455,3 +455,66 @@ M5 straps of 0.408 um every 1.08 um meet the macro's thin M4 supply bars with se
 each crossing. The chip's grid is on M8 and M9, and its M8 straps are assumed to
 cross the block every 20 um for each rail. Those crossings are the feed points for IR analysis,
 with 2 mW added for each macro. Signals stay on M1 to M7.
+
+ECO 1: the RESCUED counter
+--------------------------
+
+Release 1.2 adds the ``RESCUED`` counter at 0x020 and the ``REVISION`` field in ``STATUS`` bits
+11:8 (interface, section Registers). Software reads ``RESCUED`` to see how many codewords per
+link only pass two decoded, which is the canceller's worth in the field.
+
+We made the change as a functional ECO on release 1.1's finished database rather than as a new
+RTL build. Release 1.1 is signed off, and a new build would move every cell, every clock leaf and
+every scan chain for 33 registers, so its timing, power, scan and hand-off views would all have
+to be closed again from the start. The ECO keeps release 1.1's placement, clock tree and
+routing, and only what it adds is new.
+
+``rtl/``, ``tb/`` and the flow's scripts stay as release 1.1's, and ``make final`` still builds
+release 1.1's database. The RTL change is ``eco/rtl.patch`` and the testbench change
+``eco/tb.patch``. Make applies both to copies under ``build/eco1``, synthesizes the patched RTL
+with the block's own synthesis script, and runs the ECO stages on release 1.1's finished
+database (``make eco1``).
+
+How the database is patched
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- New registers. The 33 registers that the new synthesis has and release 1.1 lacks
+  (``u_output.rescued_count[31:0]`` and ``u_output.count_rescued``) come with their data cones
+  from the new synthesis (``flow/eco1/cones.py``). A cone is walked back from each data pin until
+  a net carries a value that already exists in the layout. Such values are found by simulating
+  both netlists from the same random values on ports and register outputs, so a net whose
+  logic synthesis built differently (the core reset's test-mode bypass, for one) is still
+  matched. Every cell walked through is new. Each new register is the SDFH scan twin of its
+  synthesized flop, at drive 2.
+- Start values. A new pin that reads an existing value is connected to the nearest net that
+  carries it, and only to nets driven by buffers or inverters of drive 2 or more where the value
+  has a tree. Four or more readers near each other share a new buffer. An early trial that
+  took the reset tree's root net added 12 ps to every reset path of the PCS port registers.
+- Read and response terms. The AXI read data, read response and write response registers keep
+  their cells. The shared error decode stays, since it also zeroes the read data, and for word 8
+  the read multiplexer would otherwise give a coefficient. In front of each read data pin an
+  SLVT AO21 ORs in the counter bit when word 8 is read, the core runs and the AXI side is out
+  of reset. Bit 8 also takes the revision bit on a ``STATUS`` read, which does not depend on
+  the core reset. An AND in front of each response's bit 1 clears the error of word 8 while the
+  core runs, so SLVERR under ``CORE_RESET`` stays. These terms sit beside their registers,
+  because release 1.1's read data paths kept only 11 to 15 ps above the setup margin.
+- Clock. The new registers get two leaf buffers of their own, twins of the FRAMING counter's
+  leaf, on that leaf's parent net under the output gate. One leaf for all 33 gave a 78 ps slew at
+  their clock pins. The PCS port registers' leaf keeps its load.
+- Scan. The new flops go into the ``clk`` chain hop nearest to them, in the order of their
+  clock arrival at FF in shift, as release 1.1's chains are built. Every new hop met the shift
+  hold margin, so no lockup latch was added. The chains stay 16.
+- Placement. Every start cell is locked. All fillers are taken out, the new cells are legalized
+  into free sites, and release 1.1's fillers come back wherever no new cell covers them. Only the
+  gaps left beside new cells get new fillers.
+- Routing and repair. The edits are followed by an incremental global route, and the detailed
+  route keeps every sound wire of release 1.1. The whole block is then extracted and timed.
+  The routed repair works with every start cell dont_touch, so it buffers nets and sizes new
+  cells only. A last scripted step moves the slowest data cells of each end that is still under
+  the 10 ps setup margin at SS to their SLVT twin, which has the same footprint, one cell at a
+  time, and takes an end's swaps back if hold at FF would fall.
+
+The equivalence of the ECO netlist with the patched RTL proves the hand-made terms, and the
+frozen check of the sign-off configuration (``signoff/openbill_icd_eco1.toml``) holds the ports,
+pins, outline, placement and clock tree to release 1.1's. The ECO's figures and the runs behind
+them are in the run record *ECO 1* and the release notes.
