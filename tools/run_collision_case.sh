@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Usage: tools/run_collision_case.sh apart|same|never_idle
-# Runs the register-file collision bench in Verilator and in Poppy. BENCH_OUT names the output folder.
+# Runs the register-file collision bench in Verilator and in Poppy. BENCH_OUT names the output folder, and
+# BENCH_TB_LIST a bench list whose folder holds the models (a patched copy of tb/).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 case_name=${1:?apart, same or never_idle}
 out=${BENCH_OUT:-build/cases/regfile_collision}
+tb=$(dirname "${BENCH_TB_LIST:-tb/files.f}")
 mkdir -p "$out"
 
-sources=(tb/macros/fakeregfile_32x46.sv tb/cells/ICGx2_ASAP7_75t_R.sv tests/cases/regfile_collision_tb.sv)
+sources=("$tb"/macros/fakeregfile_32x46.sv "$tb"/cells/ICGx2_ASAP7_75t_R.sv tests/cases/regfile_collision_tb.sv)
 plusargs=()
 case "$case_name" in
   same) plusargs=(+same_address) ;;
