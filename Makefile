@@ -4,6 +4,7 @@ TOP := openbill_icd
 # The lane count is the RTL's own default, set from the trial synthesis (see runs/)
 BLOCKS_PER_CYCLE := $(shell sed -n 's/.*parameter int BLOCKS_PER_CYCLE = \([0-9]*\).*/\1/p' rtl/openbill_icd.sv)
 RTL_FILE_LIST ?= rtl/files.f
+BENCH_TB_LIST ?= tb/files.f
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
@@ -13,6 +14,13 @@ REPORTS := $(BUILD)/reports
 
 SDC_FUNC := flow/constraints/openbill_icd_func.sdc
 SDC_SHIFT := flow/constraints/openbill_icd_shift.sdc
+
+# Stages that the checks read
+# An ECO's build names its own: the routed netlist and DEF, the last one with detailed
+# wires and no leakage recovery, and the placed one with its chains.
+ROUTED_STAGE ?= 14_recover_power
+WIRED_STAGE ?= 13_detail_route
+PLACED_STAGE ?= 9_scan_stitch
 
 include tools/tools.mk
 include tests/scan/scan.mk
@@ -281,12 +289,12 @@ $(eval $(call timing_report,func))
 $(eval $(call timing_report,shift))
 
 # Floorplan and scan targets on the placed design, once the chains are stitched behind the tree
-check_floorplan: $(BUILD)/9_scan_stitch.odb
+check_floorplan: $(BUILD)/$(PLACED_STAGE).odb
 	export CHECK_DB=$(abspath $<); $(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
 
 # The check must fail on a layout with a front-end pin moved to the east edge
-check_floorplan_bad: $(BUILD)/9_scan_stitch.odb
+check_floorplan_bad: $(BUILD)/$(PLACED_STAGE).odb
 	@mkdir -p $(BUILD)/cases
 	export CASE_IN=$(abspath $<) CASE_OUT=$(abspath $(BUILD)/cases/pin_on_east.odb); \
 	  $(call layout,tests/cases/floorplan_pin_on_east.tcl,$(LOGS)/case_pin_on_east.log)
@@ -309,9 +317,9 @@ $(BUILD)/placed.png: $(BUILD)/sums/placed_picture.sum
 # It reads the layout as it stands and never reruns a stage.
 .PHONY: census
 census:
-	@test -s $(BUILD)/14_recover_power.odb || { echo "census: no $(BUILD)/14_recover_power.odb"; exit 1; }
+	@test -s $(BUILD)/$(ROUTED_STAGE).odb || { echo "census: no $(BUILD)/$(ROUTED_STAGE).odb"; exit 1; }
 	@mkdir -p $(LOGS) $(REPORTS)
-	export CENSUS_DB=$(abspath $(BUILD)/14_recover_power.odb); $(call layout,flow/census.tcl,$(LOGS)/census.log)
+	export CENSUS_DB=$(abspath $(BUILD)/$(ROUTED_STAGE).odb); $(call layout,flow/census.tcl,$(LOGS)/census.log)
 	@cat $(REPORTS)/census.rpt
 
 clean_flow:
@@ -335,13 +343,18 @@ check_flow_results_bad:
 	@$(call expect_failure,python3 scripts/check_flow_results.py tests/cases/routed_with_markers.rpt,check_flow_results)
 
 # Release 1.1's own targets: routed cells, idle ratio and full-load power at SS
+# An ECO names its start's routed DEF in RELEASE_START and is held to its own targets,
+# with the cells that it added in place of the routed cells.
+RELEASE_START ?=
+RELEASE_ARGS = $(if $(RELEASE_START),--start $(RELEASE_START) )$(BUILD)/$(ROUTED_STAGE).def
+
 .PHONY: check_release check_release_bad
 check_release: check_power
-	python3 scripts/check_release.py $(BUILD)/14_recover_power.def $(REPORTS)/power_summary.rpt
+	python3 scripts/check_release.py $(RELEASE_ARGS) $(REPORTS)/power_summary.rpt
 
 # The check must fail by the idle ratio on release 1.0's power summary
-check_release_bad: $(BUILD)/14_recover_power.odb
-	@python3 scripts/check_release.py $(BUILD)/14_recover_power.def tests/cases/power_summary_release_1_0.rpt \
+check_release_bad: $(BUILD)/$(ROUTED_STAGE).odb
+	@python3 scripts/check_release.py $(RELEASE_ARGS) tests/cases/power_summary_release_1_0.rpt \
 	  > $(BUILD)/check_release_bad.out; status=$$?; cat $(BUILD)/check_release_bad.out; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL idle_ratio' $(BUILD)/check_release_bad.out; then \
 	  echo "check_release failed on release 1.0's summary, as it must"; \
@@ -351,8 +364,8 @@ check_release_bad: $(BUILD)/14_recover_power.odb
 
 # SLVT share of the routed cells
 .PHONY: check_slvt check_slvt_bad
-check_slvt: $(BUILD)/14_recover_power.odb
-	python3 scripts/check_slvt.py $(BUILD)/14_recover_power.def
+check_slvt: $(BUILD)/$(ROUTED_STAGE).odb
+	python3 scripts/check_slvt.py $(BUILD)/$(ROUTED_STAGE).def
 
 # The check must fail on a layout with two SLVT cells of three
 check_slvt_bad:
@@ -362,17 +375,17 @@ check_slvt_bad:
 # signoff/feed_points.toml is generated from the routed layout's M7 straps and committed;
 # the check fails when the layout's straps no longer give the committed points.
 .PHONY: feed_points check_feed_points check_feed_points_bad
-feed_points: $(BUILD)/13_detail_route.odb
-	python3 scripts/feed_points.py $(BUILD)/13_detail_route.def --toml signoff/feed_points.toml
+feed_points: $(BUILD)/$(WIRED_STAGE).odb
+	python3 scripts/feed_points.py $(BUILD)/$(WIRED_STAGE).def --toml signoff/feed_points.toml
 
-check_feed_points: $(BUILD)/13_detail_route.odb
-	python3 scripts/feed_points.py $(BUILD)/13_detail_route.def --toml $(BUILD)/feed_points.toml
+check_feed_points: $(BUILD)/$(WIRED_STAGE).odb
+	python3 scripts/feed_points.py $(BUILD)/$(WIRED_STAGE).def --toml $(BUILD)/feed_points.toml
 	cmp signoff/feed_points.toml $(BUILD)/feed_points.toml
 
 # The check must fail on the points of a layout with one M7 strap less
-check_feed_points_bad: $(BUILD)/13_detail_route.odb
+check_feed_points_bad: $(BUILD)/$(WIRED_STAGE).odb
 	@mkdir -p $(BUILD)/cases
-	@sed '0,/NEW M7 [0-9]* + SHAPE STRIPE/{/NEW M7 [0-9]* + SHAPE STRIPE/d}' $(BUILD)/13_detail_route.def > $(BUILD)/cases/one_strap_less.def
+	@sed '0,/NEW M7 [0-9]* + SHAPE STRIPE/{/NEW M7 [0-9]* + SHAPE STRIPE/d}' $(BUILD)/$(WIRED_STAGE).def > $(BUILD)/cases/one_strap_less.def
 	@python3 scripts/feed_points.py $(BUILD)/cases/one_strap_less.def --toml $(BUILD)/cases/feed_points.toml > /dev/null
 	@$(call expect_failure,cmp -s signoff/feed_points.toml $(BUILD)/cases/feed_points.toml,check_feed_points)
 
@@ -381,17 +394,18 @@ check_feed_points_bad: $(BUILD)/13_detail_route.odb
 # sides. The checker takes its inputs from a real folder one level below its own, so the
 # routed stage's netlist is copied there. The commands live in tools/equivalence.sh, kept
 # out of the flow's sums.
-EQUIV := build/equiv
-ROUTED_NETLIST := $(EQUIV)/in/14_recover_power.v
+EQUIV ?= build/equiv
+ROUTED_NETLIST := $(EQUIV)/in/$(ROUTED_STAGE).v
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 export EQUIV_THREADS EQUIV_WALL_S
+export EQUIV_DIR := $(abspath $(EQUIV))
 
 .PHONY: check_equivalence check_equivalence_bad
 
-$(ROUTED_NETLIST): $(BUILD)/14_recover_power.odb
+$(ROUTED_NETLIST): $(BUILD)/$(ROUTED_STAGE).odb
 	@mkdir -p $(dir $@) $(EQUIV)/logs
-	cp $(BUILD)/14_recover_power.v $@
+	cp $(BUILD)/$(ROUTED_STAGE).v $@
 
 $(EQUIV)/in/reference.v: $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_stages.tcl tools/equivalence.sh
 	$(call timed,bash tools/equivalence.sh prepare > $(EQUIV)/logs/prepare.log 2>&1,$(EQUIV)/logs/prepare.log) \
@@ -418,20 +432,24 @@ layout_picture: $(BUILD)/final.png
 
 # Four-state simulation from reset: no control output may be unknown once reset has ended,
 # through a first codeword that needs pass two, and again from a random start state
+# An ECO's build names its own RTL and bench lists and output folders.
+XSTATE_OUT ?= build/tb
+XSTATE_CASES ?= build/cases/xstate
+
 .PHONY: check_xstate check_xstate_bad
 check_xstate:
-	tools/run_bench.sh xcheck
+	BENCH_RTL_LIST=$(RTL_FILE_LIST) BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(XSTATE_OUT) tools/run_bench.sh xcheck
 
 # The check must fail on the RTL with pcs_valid left out of reset, by an unknown PCS output
 check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
-	python3 tests/cases/xstate_unreset_pcs_valid.py $(RTL_FILE_LIST) build/cases/xstate
-	@if BENCH_RTL_LIST=build/cases/xstate/files.f BENCH_OUT=build/cases/xstate/bench tools/run_bench.sh xcheck \
-	  > build/cases/xstate/bench.out 2>&1; then \
-	  cat build/cases/xstate/bench.out; echo "check_xstate passed the RTL with pcs_valid out of reset"; exit 1; \
-	elif grep 'BENCH FAIL: PCS output unknown after reset' build/cases/xstate/bench.out; then \
+	python3 tests/cases/xstate_unreset_pcs_valid.py $(RTL_FILE_LIST) $(XSTATE_CASES)
+	@if BENCH_RTL_LIST=$(XSTATE_CASES)/files.f BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(XSTATE_CASES)/bench \
+	  tools/run_bench.sh xcheck > $(XSTATE_CASES)/bench.out 2>&1; then \
+	  cat $(XSTATE_CASES)/bench.out; echo "check_xstate passed the RTL with pcs_valid out of reset"; exit 1; \
+	elif grep 'BENCH FAIL: PCS output unknown after reset' $(XSTATE_CASES)/bench.out; then \
 	  echo "check_xstate failed on the bad case, as it must"; \
 	else \
-	  cat build/cases/xstate/bench.out; echo "check_xstate failed on the bad case for another reason"; exit 1; \
+	  cat $(XSTATE_CASES)/bench.out; echo "check_xstate failed on the bad case for another reason"; exit 1; \
 	fi
 
 # The register-file models must stop a run that reads and writes one address in one cycle once
@@ -441,7 +459,7 @@ COLLISION_CASES ?= build/cases/regfile_collision
 
 .PHONY: check_memory_models check_memory_models_bad
 check_memory_models:
-	BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh apart
+	BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh apart
 
 # The check must fail in both simulators by the models' own message, on a read and a write at
 # one address, and on ports that are never idle
@@ -449,7 +467,8 @@ check_memory_models_bad:
 	@mkdir -p $(COLLISION_CASES)
 	@for case in same never_idle; do \
 	  if [ $$case = same ]; then message='read and write at address 9 '; else message='never idle together'; fi; \
-	  if BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh $$case > $(COLLISION_CASES)/$$case.out 2>&1; then \
+	  if BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh $$case \
+	    > $(COLLISION_CASES)/$$case.out 2>&1; then \
 	    cat $(COLLISION_CASES)/$$case.out; echo "check_memory_models passed the $$case case"; exit 1; \
 	  elif [ "$$(grep -c "FAIL  BENCH FAIL: .*u_rf: .*$$message" $(COLLISION_CASES)/$$case.out)" -eq 2 ]; then \
 	    cat $(COLLISION_CASES)/$$case.out; echo "check_memory_models failed on the $$case case, as it must"; \

@@ -2,7 +2,7 @@
 
 The output unit's port register no longer clears pcs_valid in reset and holds it when no word
 is sent, so it stays unknown from power-up until the first word. The copy of the file list
-names the patched output unit in place of the committed one.
+names the patched output unit in place of the listed one (under rtl/, or under an ECO's build).
 """
 
 import os
@@ -11,7 +11,12 @@ import sys
 
 def main(file_list, target_dir):
     os.makedirs(target_dir, exist_ok=True)
-    source = "rtl/icd_output.sv"
+    lines = open(file_list).read().splitlines()
+    listed = [line for line in lines if os.path.basename(line) == "icd_output.sv"]
+    if len(listed) != 1:
+        print(f"{file_list} does not list icd_output.sv once")
+        return 1
+    source = listed[0]
     text = open(source).read()
     reset = "    if (rst) begin\n      pcs_valid <= 1'b0;\n"
     idle = "    end else begin\n      pcs_valid <= 1'b0;\n"
@@ -22,10 +27,6 @@ def main(file_list, target_dir):
     patched = os.path.join(target_dir, "icd_output.sv")
     open(patched, "w").write(text)
 
-    lines = open(file_list).read().splitlines()
-    if lines.count(source) != 1:
-        print(f"{file_list} does not list {source} once")
-        return 1
     with open(os.path.join(target_dir, "files.f"), "w") as handle:
         handle.write("\n".join(patched if line == source else line for line in lines) + "\n")
     print(f"pcs_valid taken out of reset in {patched}")

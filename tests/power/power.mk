@@ -2,12 +2,16 @@
 # The bench runs on the final netlist: once for its window of the load, once more to record
 # the DUT's activity over that window (tests/power/run.sh).
 POWER_NETLIST ?= $(BUILD)/final.v
-POWER_SIM := build/power_sim
+POWER_SIM ?= build/power_sim
 POWER_RUNS := workload partial idle
 POWER_SEED_workload := 1
 POWER_SEED_partial := 3
 POWER_SEED_idle := 4
-POWER_TB_FILES := rtl/icd_code_pkg.sv $(shell sed -e 's|//.*||' tb/files.f)
+# An ECO's build runs its patched copies of the bench and the code package
+POWER_RTL_DIR ?= rtl
+POWER_TB_DIR ?= tb
+export POWER_RTL_DIR POWER_TB_DIR
+POWER_TB_FILES := $(POWER_RTL_DIR)/icd_code_pkg.sv $(shell sed -e 's|//.*||' $(POWER_TB_DIR)/files.f)
 
 .PHONY: power power_breakdown check_power check_power_bad
 

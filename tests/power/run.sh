@@ -5,6 +5,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 threads=${POWER_SIM_THREADS:-4}
+rtl=${POWER_RTL_DIR:-rtl}
+tb=${POWER_TB_DIR:-tb}
 cycle_limit=50000
 
 build() {
@@ -24,7 +26,7 @@ build() {
   verilator --cc --exe --build --timing --trace-saif --trace-underscore \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale-override 1ns/10fs \
     --top-module openbill_icd_tb -Mdir "$out/model" -j "$threads" --build-jobs "$threads" -o Vpower \
-    "$out/cells.v" tb/macros/*.sv "$netlist" rtl/icd_code_pkg.sv tb/icd_model_pkg.sv tb/openbill_icd_tb.sv \
+    "$out/cells.v" "$tb"/macros/*.sv "$netlist" "$rtl"/icd_code_pkg.sv "$tb"/icd_model_pkg.sv "$tb"/openbill_icd_tb.sv \
     tests/power/activity_main.cpp > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; exit 1; }
 }
 

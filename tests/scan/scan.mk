@@ -1,8 +1,8 @@
 # Scan shift of the routed netlist: every chain flushed with a pattern longer than itself.
 # It reads the netlist and chain report that the flow leaves and never reruns a stage.
-SCAN_NETLIST ?= $(BUILD)/14_recover_power.v
+SCAN_NETLIST ?= $(BUILD)/$(ROUTED_STAGE).v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
-SCAN_SIM := build/scan_sim
+SCAN_SIM ?= build/scan_sim
 
 .PHONY: check_scan check_scan_bad
 check_scan:

@@ -2,11 +2,13 @@
 # resets, with each clock gate read at its kit cell (NETLIST), in the project simulator with the
 # cell models of the scan shift simulation. It reads the netlist that check_scan reads and
 # never reruns a stage.
-RESETS_NETLIST ?= $(BUILD)/14_recover_power.v
-RESETS_SIM := build/resets_netlist
+RESETS_NETLIST ?= $(BUILD)/$(ROUTED_STAGE).v
+RESETS_SIM ?= build/resets_netlist
 RESETS_SEEDS := 1 2
+# An ECO's build names its patched copy of the bench
+RESETS_BENCH ?= tests/unit/openbill_icd_resets_tb.sv
 RESETS_BENCH_FILES := $(addprefix tb/macros/,fakeram7_256x32.sv fakeregfile_128x64.sv fakeregfile_32x46.sv \
-  fakeregfile_64x64.sv) rtl/icd_code_pkg.sv tests/unit/icd_code_model_pkg.sv tests/unit/openbill_icd_resets_tb.sv
+  fakeregfile_64x64.sv) rtl/icd_code_pkg.sv tests/unit/icd_code_model_pkg.sv $(RESETS_BENCH)
 
 # $(call resets_netlist,NETLIST,FOLDER): cell models, a file list, and the bench at each seed;
 # a run passes on exit status 0 and its own pass line
