@@ -3,10 +3,13 @@
 SCAN_NETLIST ?= $(BUILD)/$(ROUTED_STAGE).v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_SIM ?= build/scan_sim
+# An ECO's chains are also compared with those of the layout it started from
+SCAN_START_CHAINS ?=
 
 .PHONY: check_scan check_scan_bad
 check_scan:
 	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM)/routed
+	$(if $(SCAN_START_CHAINS),python3 tests/scan/chain_growth.py $(SCAN_START_CHAINS) $(SCAN_CHAINS) $(SCAN_NETLIST))
 
 # The check must fail on a netlist whose chain 3 skips one flop, and on one whose first lockup
 # latch never opens, each time on that chain alone
