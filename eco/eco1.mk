@@ -34,3 +34,104 @@ eco1_synth: $(ECO1_RTL_LIST)
 # The patched bench on the patched RTL, in the bench's simulator runs
 eco1_bench: $(ECO1_RTL_LIST) $(ECO1_TB_LIST)
 	BENCH_RTL_LIST=$(ECO1_RTL_LIST) BENCH_TB_LIST=$(ECO1_TB_LIST) BENCH_OUT=$(ECO1)/tb_run tools/run_bench.sh verilator
+
+# Own checks of the ECO
+# Each own check of the block runs on the ECO's build, with the stages, patched sources and
+# output folders named here. The start of the release and scan comparisons is release 1.1's
+# layout in BUILD. The ECO's routed stage has its detailed wires, so it also gives the feed points.
+ECO1_PLACED_STAGE ?= 15_eco1_place
+ECO1_ROUTED_STAGE ?= 16_eco1_route
+ECO1_FINISH_DB ?= $(ECO1)/flow/17_eco1_fill.odb
+ECO1_RESETS_BENCH := $(ECO1)/tests/unit/openbill_icd_resets_tb.sv
+ECO1_CHECK_VARS := BUILD=$(ECO1)/flow FINISH_DB=$(ECO1_FINISH_DB) RTL_FILE_LIST=$(ECO1_RTL_LIST) \
+  BENCH_TB_LIST=$(ECO1_TB_LIST) PLACED_STAGE=$(ECO1_PLACED_STAGE) ROUTED_STAGE=$(ECO1_ROUTED_STAGE) \
+  WIRED_STAGE=$(ECO1_ROUTED_STAGE) HANDOFF=$(ECO1)/handoff EQUIV=$(ECO1)/equiv POWER_SIM=$(ECO1)/power_sim \
+  POWER_RTL_DIR=$(ECO1)/rtl POWER_TB_DIR=$(ECO1)/tb SCAN_SIM=$(ECO1)/scan_sim \
+  SCAN_START_CHAINS=$(BUILD)/scan_chains.txt RESETS_SIM=$(ECO1)/resets_netlist RESETS_BENCH=$(ECO1_RESETS_BENCH) \
+  XSTATE_OUT=$(ECO1)/xstate XSTATE_CASES=$(ECO1)/cases/xstate COLLISION_CASES=$(ECO1)/cases/regfile_collision \
+  RELEASE_START=$(BUILD)/final.def
+ECO1_CHECKS := handoff check_clocks check_slvt check_power check_release check_scan check_resets_netlist \
+  check_xstate check_memory_models check_equivalence check_floorplan check_feed_points
+ECO1_BAD_CASES := check_clocks_bad check_slvt_bad check_power_bad check_release_bad check_scan_bad \
+  check_resets_netlist_bad check_xstate_bad check_memory_models_bad check_equivalence_bad check_floorplan_bad \
+  check_feed_points_bad check_handoff_sdc_bad eco1_read_term_case eco1_chains_case
+
+.PHONY: eco1_checks eco1_checks_bad eco1_equivalence eco1_equivalence_bad eco1_read_term_case eco1_chains_case \
+  eco1_release_bad
+
+# The reset bench reads STATUS with the revision that the ECO sets
+$(ECO1_RESETS_BENCH): eco/resets_tb.patch tests/unit/openbill_icd_resets_tb.sv
+	rm -rf $(ECO1)/tests
+	@mkdir -p $(dir $@)
+	cp tests/unit/openbill_icd_resets_tb.sv $@
+	patch -s -d $(ECO1) -p1 < eco/resets_tb.patch
+
+# Each check runs whatever the others gave, and the failures are listed at the end
+eco1_checks: $(ECO1_RTL_LIST) $(ECO1_TB_LIST) $(ECO1_RESETS_BENCH)
+	@failed=""; \
+	for check in $(ECO1_CHECKS); do \
+	  echo "== eco1 $$check"; \
+	  $(MAKE) $$check $(ECO1_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco1_checks failed:$$failed"; exit 1; fi; \
+	echo "eco1_checks passed"
+
+eco1_checks_bad: $(ECO1_RTL_LIST) $(ECO1_TB_LIST) $(ECO1_RESETS_BENCH)
+	@failed=""; \
+	for case in $(ECO1_BAD_CASES); do \
+	  echo "== eco1 $$case"; \
+	  $(MAKE) $$case $(ECO1_CHECK_VARS) || failed="$$failed $$case"; \
+	done; \
+	echo "== eco1 eco1_release_bad"; \
+	$(MAKE) eco1_release_bad || failed="$$failed eco1_release_bad"; \
+	if [ -n "$$failed" ]; then echo "eco1_checks_bad failed:$$failed"; exit 1; fi; \
+	echo "eco1_checks_bad passed"
+
+# Equivalence of the ECO's routed netlist with the patched RTL, as CI runs it
+eco1_equivalence: $(ECO1_RTL_LIST)
+	$(MAKE) check_equivalence $(ECO1_CHECK_VARS)
+
+# Equivalence must fail by a difference on the routed netlist with the revision's read term left
+# out. This and the chain cases run with the ECO's variables, as eco1_checks_bad gives them.
+eco1_read_term_case: tests/cases/eco1_read_term_left_out.py
+	$(MAKE) --no-print-directory $(ROUTED_NETLIST) $(EQUIV)/in/reference.v
+	python3 tests/cases/eco1_read_term_left_out.py $(ROUTED_NETLIST) $(EQUIV)/in/read_term_left_out.v
+	@status=0; bash tools/equivalence.sh check $(EQUIV)/in/read_term_left_out.v read_term_left_out || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check_equivalence failed on the netlist with a read term left out, as it must"; \
+	else \
+	  echo "check_equivalence gave exit $$status on a netlist with a read term left out, not a difference"; exit 1; \
+	fi
+
+eco1_equivalence_bad: $(ECO1_RTL_LIST)
+	$(MAKE) eco1_read_term_case $(ECO1_CHECK_VARS)
+
+# The chain comparison must fail on the ECO's chains with a new flop left off, and with two
+# start flops moved onto the longest chain
+eco1_chains_case: tests/cases/eco1_chains.py tests/scan/chain_growth.py
+	@mkdir -p $(SCAN_SIM)/chains
+	@for case in drop grow; do \
+	  if [ $$case = drop ]; then message='new flops on no chain'; else message='grew by [0-9]* with'; fi; \
+	  python3 tests/cases/eco1_chains.py $$case $(SCAN_START_CHAINS) $(SCAN_CHAINS) $(SCAN_SIM)/chains/$$case.txt || exit 1; \
+	  if python3 tests/scan/chain_growth.py $(SCAN_START_CHAINS) $(SCAN_SIM)/chains/$$case.txt $(SCAN_NETLIST) \
+	    > $(SCAN_SIM)/chains/$$case.out 2>&1; then \
+	    cat $(SCAN_SIM)/chains/$$case.out; echo "the chain comparison passed the $$case case"; exit 1; \
+	  elif grep "^SCAN FAIL: .*$$message" $(SCAN_SIM)/chains/$$case.out; then \
+	    echo "the chain comparison failed on the $$case case, as it must"; \
+	  else \
+	    cat $(SCAN_SIM)/chains/$$case.out; echo "the chain comparison failed on the $$case case for another reason"; exit 1; \
+	  fi; \
+	done
+
+# The release check must fail by the cells added when the start is release 1.1's placed layout,
+# before its repairs
+eco1_release_bad:
+	@mkdir -p $(ECO1)/flow/cases
+	@python3 scripts/check_release.py --start $(BUILD)/9_scan_stitch.def $(ECO1)/flow/$(ECO1_ROUTED_STAGE).def \
+	  $(ECO1)/flow/reports/power_summary.rpt > $(ECO1)/flow/cases/release_placed_start.out; status=$$?; \
+	cat $(ECO1)/flow/cases/release_placed_start.out; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL cells_added' $(ECO1)/flow/cases/release_placed_start.out; then \
+	  echo "check_release failed by the cells added against the placed start, as it must"; \
+	else \
+	  echo "check_release did not fail by the cells added against the placed start"; exit 1; \
+	fi
