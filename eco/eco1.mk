@@ -57,7 +57,7 @@ ECO1_BAD_CASES := check_clocks_bad check_slvt_bad check_power_bad check_release_
   check_feed_points_bad check_handoff_sdc_bad eco1_read_term_case eco1_chains_case
 
 .PHONY: eco1_checks eco1_checks_bad eco1_equivalence eco1_equivalence_bad eco1_read_term_case eco1_chains_case \
-  eco1_release_bad
+  eco1_release_bad eco1_signoff eco1_signoff_run
 
 # The reset bench reads STATUS with the revision that the ECO sets
 $(ECO1_RESETS_BENCH): eco/resets_tb.patch tests/unit/openbill_icd_resets_tb.sv
@@ -135,3 +135,8 @@ eco1_release_bad:
 	else \
 	  echo "check_release did not fail by the cells added against the placed start"; exit 1; \
 	fi
+
+# Sign-off configuration of the ECO
+# It reads a design description of the patched sources, written beside them.
+$(ECO1)/design.json: design.json $(ECO1_RTL_LIST) $(ECO1_TB_LIST) scripts/design_copy.py
+	python3 scripts/design_copy.py design.json --copy $(ECO1) --out $@
