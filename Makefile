@@ -477,12 +477,14 @@ check_memory_models_bad:
 	  fi; \
 	done
 
-# Sign-off of the level
+# Sign-off of the level and of ECO 1
 # From a clean checkout: the layout to GDS first, stopping at a failure, since nothing can be
 # judged without it. Then the whole sign-off run, in the background since it takes longest,
 # and the hand-off views and the project's own checks, each run whatever the others gave, with
 # the failures listed at the end. Only SIGNOFF PASS passes the run. The sign-off configuration
-# reads the layout from build/flow, so BUILD keeps its default here.
+# reads the layout from build/flow, so BUILD keeps its default here. ECO 1 follows once the
+# block's run has ended, in the same way on its own build (eco/eco1.mk), so that only one
+# whole run is on the machine at a time.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := handoff check_clocks check_slvt check_power check_release check_scan check_resets_netlist check_xstate \
   check_memory_models check_equivalence check_floorplan check_feed_points
@@ -501,6 +503,8 @@ signoff:
 	echo "== signoff_run"; \
 	wait $$run || failed="$$failed signoff_run"; \
 	cat build/signoff/signoff_run.out; \
+	echo "== eco1_signoff"; \
+	$(MAKE) eco1_signoff || failed="$$failed eco1_signoff"; \
 	echo "make signoff checks took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

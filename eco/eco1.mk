@@ -140,3 +140,26 @@ eco1_release_bad:
 # It reads a design description of the patched sources, written beside them.
 $(ECO1)/design.json: design.json $(ECO1_RTL_LIST) $(ECO1_TB_LIST) scripts/design_copy.py
 	python3 scripts/design_copy.py design.json --copy $(ECO1) --out $@
+
+# Sign-off of the ECO, after the block's
+# Its stages and finished layout first, then the whole run of its configuration in the
+# background beside its own checks, with the failures listed at the end
+.PHONY: eco1_signoff eco1_signoff_run
+eco1_signoff:
+	$(MAKE) $(ECO1_FINISH_DB)
+	$(MAKE) final $(ECO1_CHECK_VARS)
+	@mkdir -p build/signoff
+	@$(MAKE) eco1_signoff_run > build/signoff/eco1_signoff_run.out 2>&1 & run=$$!; \
+	failed=""; \
+	$(MAKE) eco1_checks || failed=" eco1_checks"; \
+	echo "== eco1_signoff_run"; \
+	wait $$run || failed="$$failed eco1_signoff_run"; \
+	cat build/signoff/eco1_signoff_run.out; \
+	if [ -n "$$failed" ]; then echo "eco1_signoff failed:$$failed"; exit 1; fi; \
+	echo "eco1_signoff passed"
+
+eco1_signoff_run: $(ECO1)/design.json
+	@mkdir -p build/signoff
+	signoff run signoff/openbill_icd_eco1.toml -j $(SIGNOFF_JOBS) > build/signoff/eco1_whole.log 2>&1; status=$$?; \
+	  tail -n 40 build/signoff/eco1_whole.log; \
+	  test $$status -eq 0 && tail -n 1 build/signoff/eco1_whole.log | grep -q '^SIGNOFF PASS'
