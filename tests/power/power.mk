@@ -11,7 +11,7 @@ POWER_SEED_idle := 4
 POWER_RTL_DIR ?= rtl
 POWER_TB_DIR ?= tb
 export POWER_RTL_DIR POWER_TB_DIR
-POWER_TB_FILES := $(POWER_RTL_DIR)/icd_code_pkg.sv $(shell sed -e 's|//.*||' $(POWER_TB_DIR)/files.f)
+POWER_TB_FILES := $(POWER_RTL_DIR)/icd_code_pkg.sv $(shell sed -e 's|//.*||' $(POWER_TB_DIR)/files.f 2>/dev/null)
 
 .PHONY: power power_breakdown check_power check_power_bad
 
