@@ -57,7 +57,7 @@ ECO1_BAD_CASES := check_clocks_bad check_slvt_bad check_power_bad check_release_
   check_feed_points_bad check_handoff_sdc_bad eco1_read_term_case eco1_chains_case
 
 .PHONY: eco1_checks eco1_checks_bad eco1_equivalence eco1_equivalence_bad eco1_read_term_case eco1_chains_case \
-  eco1_release_bad eco1_signoff eco1_signoff_run
+  eco1_flow_results eco1_release_bad eco1_signoff eco1_signoff_run
 
 # The reset bench reads STATUS with the revision that the ECO sets
 $(ECO1_RESETS_BENCH): eco/resets_tb.patch tests/unit/openbill_icd_resets_tb.sv
@@ -105,6 +105,11 @@ eco1_read_term_case: tests/cases/eco1_read_term_left_out.py
 
 eco1_equivalence_bad: $(ECO1_RTL_LIST)
 	$(MAKE) eco1_read_term_case $(ECO1_CHECK_VARS)
+
+# Router markers, antennas and slack of the ECO's routed stage, whose summary is written after
+# its repair, as CI judges the block's
+eco1_flow_results:
+	python3 scripts/check_flow_results.py $(ECO1)/flow/reports/$(ECO1_ROUTED_STAGE).summary.rpt
 
 # The chain comparison must fail on the ECO's chains with a new flop left off, and with two
 # start flops moved onto the longest chain

@@ -2,9 +2,9 @@
 # Landing checks: sign-off's function checks, the memory models' collision check, the unit benches
 # (pass two, syndrome, and the decoder at every lane count in both simulators), the flow at full size
 # through detailed routing, equivalence of the routed netlist with the RTL, ECO 1 through detailed
-# routing and its equivalence with the patched RTL, the scan shift through every chain, both resets at
-# idle on the routed netlist, the routed results, the floorplan check and the early sign-off on the
-# placed layout.
+# routing with its routed results and its equivalence with the patched RTL, the scan shift through
+# every chain, both resets at idle on the routed netlist, the routed results, the floorplan check and
+# the early sign-off on the placed layout.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -58,6 +58,7 @@ step flow make flow LAYOUT_THREADS=8
 step equivalence make check_equivalence EQUIV_THREADS=8
 step equivalence-bad make check_equivalence_bad EQUIV_THREADS=8
 step eco1-route make eco1_route LAYOUT_THREADS=8
+step eco1-flow-results make eco1_flow_results
 step eco1-equivalence make eco1_equivalence EQUIV_THREADS=8
 step eco1-equivalence-bad make eco1_equivalence_bad EQUIV_THREADS=8
 step scan make check_scan
