@@ -137,13 +137,13 @@ reason = "the register file is word-addressed, so address bits 1:0 are ignored, 
 
 # ECO 1 on release 1.1's finished layout
 # The check leaves fill aside, so the fillers taken out where the new cells went need no entry.
-# The clock tree changes only by the new leaf buffer of the output gate and its sinks, the 33 new
+# The clock tree changes only by the output gate's new leaf buffers and their sinks, the 33 new
 # registers of the counter.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_clock_leaf", "u_output.count_rescued$_DFF_P_", "u_output.rescued_count[*]$_DFFE_PP_"]
-reason = "the counter's 33 registers are new sinks of the output gate's tree, on a leaf buffer of their own, so that the leaf of the PCS port registers keeps its load"
+except = ["eco1_clock_leaf*", "u_output.count_rescued$_DFF_P_", "u_output.rescued_count[*]$_DFFE_PP_"]
+reason = "the counter's 33 registers are new sinks of the output gate's tree, on leaf buffers of their own, so that the leaf of the PCS port registers keeps its load"
 
 # ECO 1's own budgets
 [[goal]]
