@@ -21,7 +21,9 @@ define eco1_copy
 	sed 's|^$(1)/|$(ECO1)/$(1)/|' $(1)/files.f > $(ECO1)/$(1)/files.f
 endef
 
-$(ECO1_RTL_LIST): eco/rtl.patch $(RTL_FILE_LIST) $(RTL_FILES)
+# The copy follows release 1.1's own sources, whatever RTL list a sub-make is given
+ECO1_BASE_RTL := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f 2>/dev/null)
+$(ECO1_RTL_LIST): eco/rtl.patch rtl/files.f $(ECO1_BASE_RTL)
 	$(call eco1_copy,rtl,eco/rtl.patch)
 
 $(ECO1_TB_LIST): eco/tb.patch tb/files.f $(TB_FILES)
