@@ -126,3 +126,36 @@ to R5 of this reading, apart from the first reading's.
      - minor
      - Only the 15 ``clk`` chains are balanced, and the ``axi_clk`` flops keep the last chain.
      - ``make check_floorplan`` (chains by clock and length), ``make check_scan``
+
+ECO 1 review
+------------
+
+The plan for release 1.2, the ``RESCUED`` counter and ``STATUS.REVISION`` taken as a functional
+ECO on release 1.1's routed database (the plan's section on ECO 1), was read against the
+requirements, the plan and release 1.1's interface, RTL and records before the ECO was built. Its
+cases are numbered E1 to E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 26 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. A full-load budget of release 1.1's measured 36.27 mW fails on a correct ECO layout, which removes nothing and adds 33 flops on the output gate, a loaded leaf and their leakage, about 10 uW in all.
+     - serious
+     - Full load no higher than release 1.0's 36.57 mW, release 1.1's own target, with idle at most 10%.
+     - The power runs on the ECO layout at SS (full, partial, idle; ``make eco1_checks``, ``check_power`` and ``check_release`` with release 1.1's layout as the start), with the ratios and full load beside release 1.1's in the release notes and the run record *ECO 1*
+   * - E2. A write to 0x020 was left out, and changing the shared error decode leaks a coefficient. Release 1.1 answers a write to word 8 with SLVERR and the patched RTL with OKAY, so equivalence fails on ``s_axi_bresp``. The decode also zeroes the read data, and for word 8 the read multiplexer falls to a coefficient word.
+     - serious
+     - The write response register joins the changed registers. The shared decode stays. The error of word 8 is cleared in front of both response registers while the core runs, and the counter and revision bits are ORed into the read data pins by address and accepted read, the counter's also by the core running.
+     - Equivalence of the ECO's routed netlist with the patched RTL (``make eco1_checks``, CI, sign-off's equiv and rtl on the ECO configuration) and its bad case with the revision's read term left out (``make eco1_checks_bad``); the patched bench (``eco/tb.patch``, ``make eco1_bench``) reads and writes 0x020 with and without ``CORE_RESET``, reads it in the first cycle after the core reset ends, and reads 0x120 and 0x024 beside it, on the RTL in both simulators and in sign-off's gate-level runs of the ECO netlist; ``make eco1_bench_bad``
+   * - E3. Repairing only touched paths misses what the ECO shifts. 33 new flops on the leaf nearest the PCS port registers more than double its load, so its sinks are clocked later and lose hold margin, and the router moves neighbours and clock trunks.
+     - serious
+     - New flops on leaf buffers of their own, the port registers' leaf keeping its load; after routing the whole block is extracted and timed at every corner and mode, and every end under the flow's margins is repaired; insertion, skew and port budgets measured again; antennas checked again.
+     - Sign-off's slack, clocks and port checks on the ECO configuration; ``check_clocks`` on the ECO layout (both clocks, every corner); the ECO's stage log and the run record *ECO 1* (worst new paths before and after repair, the neighbours' ends that the repair and the threshold step took back to 10 ps)
+   * - E4. Frozen placement conflicts with fill and sizing. The finish stage fills every gap, so new cells need fillers removed; upsizing a locked start cell widens it into its neighbour.
+     - serious
+     - Fillers removed only where new cells go, named as the frozen check's exception, the cell budget leaving fill and taps out; start cells only change threshold, to a twin of the same footprint; other repair by new buffers and new cells.
+     - Sign-off's frozen check on the ECO configuration (cells added, removed, resized and moved, its exceptions listed with reasons); ``check_release`` on the ECO (cells added at most 500); the fill stage's count of fillers removed under new cells, in the run record *ECO 1*

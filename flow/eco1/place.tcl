@@ -39,7 +39,8 @@ set_propagated_clock [all_clocks]
 eco_open_edits
 
 # Nets by reference
-# A new net is made on first use, and a start net is taken by its name. A start value goes to the nearest of the start nets that
+# A new net is made on first use, named with _net after its reference, since a netlist may not
+# give a net and a cell one name, and a start net is taken by its name. A start value goes to the nearest of the start nets that
 # carry it, measured from where the new cell is meant to sit.
 proc eco_net {name} {
   set block [ord::get_db_block]
@@ -128,7 +129,7 @@ proc nearest_net {names x y} {
 proc resolve {reference x y} {
   lassign $reference kind value
   switch $kind {
-    new -
+    new {return [eco_net ${value}_net]}
     net {return [eco_net $value]}
     start {return [nearest_net $value $x $y]}
     signal {
@@ -483,7 +484,7 @@ for {set leaf_index 0} {$leaf_index < $leaf_count} {incr leaf_index} {
   set last [expr {($leaf_index + 1) * [llength $by_x] / $leaf_count - 1}]
   set members [lmap item [lrange $by_x $first $last] {lindex $item 0}]
   set leaf [odb::dbInst_create $block [$twin_buffer getMaster] eco1_clock_leaf_$leaf_index]
-  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_$leaf_index]
+  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_${leaf_index}_net]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $parent
   [$leaf findITerm Y] connect $leaf_net
