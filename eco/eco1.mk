@@ -44,7 +44,7 @@ ECO1_LOGS := $(ECO1_FLOW)/logs
 ECO1_REPORTS := $(ECO1_FLOW)/reports
 ECO1_START_BUILD := build/flow
 ECO1_START_DB := $(ECO1_START_BUILD)/final.odb
-ECO1_COMMON := flow/eco1/common.tcl flow/corners.tcl flow/summary.tcl $(LAYOUT_COMMON) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT)
+ECO1_COMMON := flow/eco1/common.tcl tools/eco_hooks.tcl flow/corners.tcl flow/summary.tcl $(LAYOUT_COMMON) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT)
 ECO1_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_64x64.lef fakeregfile_128x64.lef fakeram7_256x32.lef)
 ECO1_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ SIMPLE AO OA INVBUF,\
@@ -80,7 +80,8 @@ $(ECO1_FLOW)/sums/$(1).sum: $(2) $(ECO1_COMMON) $(3) FORCE
 $(ECO1_FLOW)/$(1).odb: $(ECO1_FLOW)/sums/$(1).sum
 	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
 	export BUILD_DIR=$(abspath $(ECO1_FLOW)) REPORT_DIR=$(abspath $(ECO1_REPORTS)) ECO_START_DB=$(abspath $(ECO1_START_DB)) \
-	  ECO_START_CHAINS=$(abspath $(ECO1_START_BUILD)/scan_chains.txt) ECO_CONES=$(abspath $(ECO1_FLOW)/eco1_cones.tcl); \
+	  ECO_START_CHAINS=$(abspath $(ECO1_START_BUILD)/scan_chains.txt) ECO_CONES=$(abspath $(ECO1_FLOW)/eco1_cones.tcl) \
+	  ECO_HOOKS=$(abspath tools/eco_hooks.tcl); \
 	  $$(call layout,$(2),$(ECO1_LOGS)/$(1).log)
 endef
 

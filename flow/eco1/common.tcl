@@ -48,8 +48,8 @@ proc driver_of {net} {
 # Edits and repair on the routed design
 # The place-and-route tool's own commands come from its hooks where they are given. Without
 # them, OpenROAD's incremental global route and routed repair stand in.
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-  source $::env(LAYOUT_HOOKS)
+if {[info exists ::env(ECO_HOOKS)]} {
+  source $::env(ECO_HOOKS)
 }
 if {[info commands eco_open_edits] eq ""} {
   proc eco_open_edits {} {
