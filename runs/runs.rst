@@ -51,10 +51,24 @@ sign-off, release             5b8a170  GDS              +12.4     0         +6.1
 sign-off, record, release     5b8a170  GDS              +12.4     0         +6.1       -         0      20,164.0
 sign-off, release, again      5b8a170  GDS              +12.4     0         +6.1       -         0      20,164.0
 rebuild of release 1.0        18cadf6  GDS              +10.0     0         +7.1       0         0      20,212.8
+ECO 1, first terms            none     detailed route   -262.4    -7,932.5  +9.3       -         0      20,236.1
+ECO 1, tree roots taken       none     detailed route   -126.3    -85,159   +9.3       -         0      -
+ECO 1, taps and repair        58af994  GDS              +7.7      0         +8.8       0         0      20,212.9
+ECO 1, nearest tree nets      none     detailed route   -57.4     -777.5    +9.4       -         0      -
+ECO 1, repair on routes       none     stopped          -95.8     -2,762    +9.2       334       -      -
+ECO 1, two leaves, drive 2    none     detailed route   +5.2      0         +8.8       -         0      -
+ECO 1, threshold step         8e9e8df  GDS              +10.0     0         +8.8       0         0      20,207.8
+sign-off, ECO 1, whole        848b0d3  GDS              +12.6     0         +8.1       -         0      20,207.8
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
 global-route log, which shows 1 edge only after the second of its three extra iterations.
+
+The ECO 1 rows start from release 1.1's finished database and end at the ECO's routed stage or
+its fill, and their area is the standard-cell area of that stage. A commit of none marks a trial
+whose scripts were edited between runs and not committed as they ran. Each trial's fix is in the
+record ``eco1.rst``. The sign-off row's whole run failed only its record check, which needs a
+row of the ECO configuration in ``signoff.csv``.
 
 Records:
 
@@ -67,6 +81,8 @@ Records:
 - ``ir_and_idle_power.rst``: the grids tried for the static drop, and the attempts on idle power
 - ``signoff_whole_5.rst``: the fifth whole sign-off run, on the grid with M7 straps every 5.4 um
 - ``signoff_whole_7.rst``: the sixth and seventh whole sign-off runs, on the layout of cb5c97c
+- ``eco1.rst``: ECO 1 on release 1.1's database, its stages, the trials that failed, the frozen
+  check's counts and the first whole sign-off run of its configuration
 - ``signoff.csv``: the figures of the record run on the release build of 18cadf6, written by
   ``signoff run --record``
 - ``reports/``: the power summary of the project's own check (make power in ``make signoff`` on
