@@ -157,5 +157,5 @@ cases are numbered E1 to E4.
      - Sign-off's slack, clocks and port checks on the ECO configuration; ``check_clocks`` on the ECO layout (both clocks, every corner); the ECO's stage log and the run record *ECO 1* (worst new paths before and after repair, the neighbours' ends that the repair and the threshold step took back to 10 ps)
    * - E4. Frozen placement conflicts with fill and sizing. The finish stage fills every gap, so new cells need fillers removed; upsizing a locked start cell widens it into its neighbour.
      - serious
-     - Fillers removed only where new cells go, named as the frozen check's exception, the cell budget leaving fill and taps out; start cells only change threshold, to a twin of the same footprint; other repair by new buffers and new cells.
-     - Sign-off's frozen check on the ECO configuration (cells added, removed, resized and moved, its exceptions listed with reasons); ``check_release`` on the ECO (cells added at most 500); the fill stage's count of fillers removed under new cells, in the run record *ECO 1*
+     - Fillers removed only where new cells go, the cell budget leaving fill and taps out; start cells only change threshold, to a twin of the same footprint; other repair by new buffers and new cells. Sign-off's frozen check leaves fill out of its placement item and counts, so the removed fillers need no exception there, and the new clock leaves and sinks are its listed exception.
+     - Sign-off's frozen check on the ECO configuration (343 cells added, none removed or moved, 96 resized to a threshold twin, its clock tree exception listed with its reason); ``check_release`` on the ECO (cells added at most 500); the fill stage's list of the 1,596 fillers removed under new cells, in the run record *ECO 1*
