@@ -231,3 +231,106 @@ stand:
   (``runs/signoff_1_1.rst``, last section).
 - Release 1.0 was rebuilt from 18cadf6 in a fresh clone. Its slack, cells, area, thresholds,
   clock figures and layout picture equal release 1.0's records (``runs/release_1_0_rebuild.rst``).
+
+Release 1.2 (ECO 1), not yet signed off
+---------------------------------------
+
+Release 1.2 adds the ``RESCUED`` counter at 0x020 and ``STATUS.REVISION`` (interface, section
+Registers) by a functional ECO on release 1.1's finished database (the plan's section ECO 1).
+``rtl/``, ``tb/`` and the block's flow scripts are release 1.1's, and ``make final`` at the
+candidate rebuilt release 1.1's final DEF, GDS and picture byte for byte. ``eco/rtl.patch`` and
+``eco/tb.patch`` are applied to copies under ``build/eco1``; ``make eco1`` synthesizes the
+patched RTL, runs the ECO stages (``flow/eco1/``) and finishes the layout with the block's own
+finish rules. Its sign-off configuration is ``signoff/openbill_icd_eco1.toml``, and
+``make eco1_checks`` runs every own check on its build.
+
+The ECO layout is that of ``make eco1`` at commit e9ee826; later commits change documents and
+records only. It is not signed off: the whole sign-off run of the ECO's
+configuration passed every check but ``record`` on the candidate's layout, and the whole run
+with ``--record`` on the same build then gave SIGNOFF PASS (29 passed) and wrote the
+configuration's rows to ``runs/signoff.csv``. ``make signoff`` from a clean checkout, and ``--release`` on either configuration,
+have not run.
+
+Figures of the ECO beside release 1.1's. The ECO's sign-off figures are from the whole run of
+its configuration on the working build (``runs/eco1.rst``); its own figures from
+``make eco1_checks`` on the same layout; release 1.1's are those above.
+
+=====================================  ==========================  ======================  ======================
+Figure                                 Limit or target             Release 1.1             ECO 1
+=====================================  ==========================  ======================  ======================
+Cells added, fill and taps aside       ECO 1: 500                  -                       343
+Start cells moved or removed           ECO 1: none                 -                       none (96 resized to a
+                                                                                           threshold twin)
+Setup slack, ``clk`` at SS             0                           +12.4 ps                +12.6 ps
+Hold slack, every corner and mode      0                           +6.1 ps (shift, FF)     +8.1 ps (shift, FF)
+Insertion delay of ``clk`` at SS       380 ps                      322.4 ps                323.4 ps
+Skew of ``clk`` at SS                  60 ps                       28.1 ps                 29.1 ps
+``axi_clk`` insertion and skew at SS   380 and 60 ps               212.0, 5.9 ps           212.8, 6.2 ps
+SLVT share                             32%                         6.7%                    6.9%
+Full load, standard cells at SS        release 1.0's 36.57 mW      36.27 mW                36.35 mW
+Idle, of the full load at SS           12%, ECO 1 10%              8.3%                    8.4%
+Partial load, of the full load at SS   60%                         40.4%                   40.4%
+Static drop at SS                      2% a rail                   1.496%, 1.437%          1.495% (VDD)
+Throughput                             256 cycles a codeword       255.91                  255.91
+Latency                                580 cycles                  490                     490
+Coverage, lines and branches           90%                         99.8%, 99.4%            99.8%, 99.4%
+Mutants caught, all and control        26 of 30, 14 of 20          28 of 30, 16 of 20      28 of 30, 16 of 20
+Gate-level runs                        every run                   22 of 22                22 of 22
+Scan chains, flops, lockup latches     16 chains                   16, 25,180, 233         16, 25,213, 233
+Longest ``clk`` chain                  ECO 1: grows by no more     1,612                   1,644 (chain 2,
+                                       than its new flops                                  1,611 + 33)
+Routed cells                           -                           126,602                 126,945
+=====================================  ==========================  ======================  ======================
+
+What was run for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The patched bench on the patched RTL: all 11 runs pass in both simulators, the four-state and
+  random-start runs pass, and every run fails on release 1.1's RTL. Seven mutants of the patched
+  RTL (counting without bit 0, readable under ``CORE_RESET``, ``REVISION`` left 0, a write
+  answered SLVERR, word 8 ORed with ``COEF8``, no reset, 0x024 mapped) each fail it; one of them
+  is ``make eco1_bench_bad``.
+- The ECO stages twice on the candidate, giving the same routed and final DEF byte for byte.
+- Equivalence of the ECO's routed netlist with the patched RTL (``make eco1_equivalence``, in CI),
+  and its bad case with the revision's read term left out, which gives a difference. With one
+  counter bit's term left out the checker gives no answer rather than a difference, so that case
+  is not a bad case; the counter's terms rest on the gate-level runs of the patched bench.
+- The whole sign-off run of the ECO's configuration (29 passed, ``record`` failed for want of a
+  row), then ``signoff run --record`` on the same build: SIGNOFF PASS, 29 passed, the block's
+  rows of ``runs/signoff.csv`` unchanged (``runs/eco1.rst``).
+- ``make eco1_checks`` on that build passed every own check: the hand-off views and their
+  stand-alone SDCs, clocks at every corner, the SLVT share, the power runs and their ratios, the
+  ECO's own targets against release 1.1's layout (``check_release``), the scan shift of all 16
+  chains at two seeds and the chains against release 1.1's, both resets at idle on the routed
+  netlist at two seeds (with ``eco/resets_tb.patch``, since the reset bench reads ``STATUS``),
+  the four-state and random-start runs of the patched bench, the memory models, equivalence,
+  the floorplan check and the feed points. The bad cases of these checks on the ECO's build
+  (``make eco1_checks_bad``) were run while the checks were written, on an earlier ECO layout,
+  and not again on the candidate's.
+- A CI dry run of ``.ci/run`` on a clean clone of e9ee826 with an empty ``HOME`` passed 26 of 26
+  steps in 75 minutes, the ECO's route, its flow results, equivalence and bad case among them,
+  while other runs shared the machine.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- Release 1.2 is not signed off until ``make signoff`` passes from a clean checkout of its
+  commit with SIGNOFF PASS on both configurations and every own check, and ``--record`` and
+  ``--release`` pass on that build.
+- ``REVISION`` reads 1 under ``CORE_RESET`` too. The plan had the revision bits selected with
+  the core out of reset; a constant field seemed the better reading, and the RTL, bench and ECO
+  terms agree on it.
+- The plan put the counter by the PCS port registers in the east. Release 1.1's placer had put
+  the four counters by the AXI registers that read them, and the ECO puts the new one beside them,
+  so its read nets are short and its clock leaves are twins of the FRAMING counter's.
+- Found while the patched bench was written, and not yet looked into: with codewords that all
+  need pass two and one to three idle cycles between them, release 1.1's RTL reads and writes a
+  channel LLR store at one address in one cycle, and the bench's memory model stops the run. We
+  ran this once more on release 1.1's RTL with the workload changed by one line (``plan_idle(1 +
+  i % 3)`` after each codeword, in a copy of the bench that is not committed): it stops at
+  7,559 ns on ``u_llr_store_0``, address 2. In the bench writer's trial runs with markers 257 to
+  259 cycles apart, the codewords came out 264 to 272 cycles apart, so latency grew by about 7
+  cycles a codeword and passed the 580 of the specification at the 11th of 16. The committed
+  workload sends codewords exactly back to back, which passes. This is the first review's case 1
+  failing at a rate below the sustained one, in release 1.1's design, not the ECO's.
+- The limits of releases 1.0 and 1.1 still hold, and release 1.1's routed cell count stays open.

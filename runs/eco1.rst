@@ -148,6 +148,13 @@ Latency                       490 cycles               490 cycles
 Mutants, control mutants      28 of 30, 16 of 20       93.3%, 80%
 ============================  =======================  ======================
 
+``signoff run signoff/openbill_icd_eco1.toml --record`` then ran whole on the same build
+(``-j 4``, 75 min, beside other runs; a first try was stopped by the machine running out of
+memory) and gave SIGNOFF PASS, 29 passed, with the same figures. It wrote the configuration's
+22 rows to ``runs/signoff.csv`` and left the block's rows as they were::
+
+  SIGNOFF PASS openbill_icd_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 The project's own checks on the ECO layout: equivalence of the routed netlist with the patched
 RTL proved in 43 s (``make eco1_equivalence``); scan shift of all 16 chains at two seeds, and
 the chains against release 1.1's (33 new flops, all on chain 2, which grew from 1,611 to 1,644

@@ -59,6 +59,7 @@ ECO 1, repair on routes       none     stopped          -95.8     -2,762    +9.2
 ECO 1, two leaves, drive 2    none     detailed route   +5.2      0         +8.8       -         0      -
 ECO 1, threshold step         8e9e8df  GDS              +10.0     0         +8.8       0         0      20,207.8
 sign-off, ECO 1, whole        848b0d3  GDS              +12.6     0         +8.1       -         0      20,207.8
+sign-off, ECO 1, --record     e9ee826  GDS              +12.6     0         +8.1       -         0      20,207.8
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -67,8 +68,9 @@ global-route log, which shows 1 edge only after the second of its three extra it
 The ECO 1 rows start from release 1.1's finished database and end at the ECO's routed stage or
 its fill, and their area is the standard-cell area of that stage. A commit of none marks a trial
 whose scripts were edited between runs and not committed as they ran. Each trial's fix is in the
-record ``eco1.rst``. The sign-off row's whole run failed only its record check, which needs a
-row of the ECO configuration in ``signoff.csv``.
+record ``eco1.rst``. The first whole run of the ECO's configuration failed only its record check,
+which needs a row of the configuration in ``signoff.csv``; the ``--record`` run wrote that row and
+gave SIGNOFF PASS.
 
 Records:
 
