@@ -304,9 +304,11 @@ What was run for release 1.2
   chains at two seeds and the chains against release 1.1's, both resets at idle on the routed
   netlist at two seeds (with ``eco/resets_tb.patch``, since the reset bench reads ``STATUS``),
   the four-state and random-start runs of the patched bench, the memory models, equivalence,
-  the floorplan check and the feed points. The bad cases of these checks on the ECO's build
-  (``make eco1_checks_bad``) were run while the checks were written, on an earlier ECO layout,
-  and not again on the candidate's.
+  the floorplan check and the feed points. ``make eco1_checks_bad`` on the same build: every
+  bad case failed as it must but one. The revision's read term left out gave no answer from the
+  equivalence checker (exit 2 after 261 s) at its default of four threads, where it must give a
+  difference; at eight threads, as CI runs it (``make eco1_equivalence_bad EQUIV_THREADS=8``), it
+  gave the difference in 205 s, there and in the CI dry run. That bad case is a listed miss.
 - A CI dry run of ``.ci/run`` on a clean clone of e9ee826 with an empty ``HOME`` passed 26 of 26
   steps in 75 minutes, the ECO's route, its flow results, equivalence and bad case among them,
   while other runs shared the machine.
@@ -317,6 +319,8 @@ Open in release 1.2
 - Release 1.2 is not signed off until ``make signoff`` passes from a clean checkout of its
   commit with SIGNOFF PASS on both configurations and every own check, and ``--record`` and
   ``--release`` pass on that build.
+- The equivalence bad case of the ECO (the revision's read term left out) is decided at eight
+  threads and not at four, so ``make eco1_checks_bad`` fails on it at the default thread count.
 - ``REVISION`` reads 1 under ``CORE_RESET`` too. The plan had the revision bits selected with
   the core out of reset; a constant field seemed the better reading, and the RTL, bench and ECO
   terms agree on it.
