@@ -9,6 +9,15 @@ proc read_start_cells {} {
   return $names
 }
 
+# The start cells' names as a dict, for lookups by name
+proc start_cell_set {names} {
+  set set {}
+  foreach name $names {
+    dict set set $name 1
+  }
+  return $set
+}
+
 proc lock_start_cells {names} {
   set block [ord::get_db_block]
   set locked {}

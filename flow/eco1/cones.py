@@ -61,13 +61,9 @@ class Simulation:
 
     def inputs(self, net):
         driver = self.netlist.driver.get(net)
-        if driver is None:
+        if driver is None or SEQUENTIAL.match(self.netlist.cells[driver[0]][0]):
             return []
-        master, connections = self.netlist.cells[driver[0]]
-        if SEQUENTIAL.match(master):
-            return []
-        pins = self.directions[master]
-        return [n for p, n in connections.items() if pins.get(p) != 'OUTPUT']
+        return self.netlist.input_nets(driver[0])
 
     def evaluate(self, net):
         stack = [net]
@@ -98,12 +94,12 @@ class Simulation:
             sys.exit(f'cones: no function for {master} pin {pin}')
         pins = self.directions[master]
         scope = {p: self.value[n] for p, n in connections.items() if pins.get(p) != 'OUTPUT'}
-        for word in re.findall(r'[A-Za-z_]\w*', expression):
-            scope.setdefault(word, 0)
         if expression.strip() in ('0', '1'):
             return (MASK if expression.strip() == '1' else 0), False
+        for word in re.findall(r'[A-Za-z_]\w*', expression):
+            scope.setdefault(word, 0)
         value = eval(expression, {'__builtins__': {}}, scope) & MASK
-        depends = any(self.depends_on_new[n] for p, n in connections.items() if pins.get(p) != 'OUTPUT')
+        depends = any(self.depends_on_new[n] for n in self.netlist.input_nets(name))
         return value, depends
 
 
@@ -169,7 +165,6 @@ def main():
     cells = []
     walked = set()
     boundaries = {}
-    internal = set()
 
     def walk(net):
         value = new_sim.evaluate(net)
@@ -180,17 +175,15 @@ def main():
         if driver is None:
             sys.exit(f'cones: net {net} of a cone has no driver and no start net of its value')
         name, _ = driver
-        master, connections = new.cells[name]
-        internal.add(net)
+        master = new.cells[name][0]
         if name in new_registers or name in walked:
             return
         if SEQUENTIAL.match(master):
             sys.exit(f'cones: start register {name} reached without a start net of its value')
         walked.add(name)
         cells.append(name)
-        for pin, other in connections.items():
-            if directions[master].get(pin) != 'OUTPUT':
-                walk(other)
+        for other in new.input_nets(name):
+            walk(other)
 
     for register in new_registers:
         walk(new.cells[register][1]['D'])

@@ -9,10 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Boxes of the new cells, by row, and their list with masters and places
-set start_names {}
-foreach name [read_start_cells] {
-  dict set start_names $name 1
-}
+set start_names [start_cell_set [read_start_cells]]
 set new_boxes {}
 set new_count 0
 set added [open $::env(BUILD_DIR)/eco1_new_cells.txt w]

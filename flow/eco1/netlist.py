@@ -35,6 +35,7 @@ class Netlist:
     """Instances with their pin connections, and the driver and loads of every net."""
 
     def __init__(self, path, directions):
+        self.directions = directions
         self.cells = {}
         self.driver = {}
         self.loads = {}
@@ -68,6 +69,12 @@ class Netlist:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
 
+    def input_nets(self, name):
+        """Nets on the input pins of one cell."""
+        master, connections = self.cells[name]
+        pins = self.directions.get(master, {})
+        return [net for pin, net in connections.items() if pins.get(pin) != 'OUTPUT']
+
     @staticmethod
     def _declared(text):
         text = text.strip()
@@ -80,70 +87,3 @@ class Netlist:
 
 
 SEQUENTIAL = re.compile(r'^(DFF|SDF|DLL|DHL|ICG|fake)')
-BUFFER = re.compile(r'^(BUF|HB)')
-INVERTER = re.compile(r'^(INV|CKINV)')
-
-
-def function_name(master):
-    """The cell's logic function: its master without drive strength and threshold."""
-    base = re.sub(r'_ASAP7_75t_\w+$', '', master)
-    return re.sub(r'x[\dp]+(f)?$', '', base)
-
-
-class Signatures:
-    """Structural signature of every net: ports and register outputs by name, buffers left out,
-    inverters as a negation, other gates by function over their inputs' signatures. Nets of
-    two netlists with one signature carry the same logic value."""
-
-    def __init__(self, netlist, directions):
-        self.netlist = netlist
-        self.directions = directions
-        self.memo = {}
-
-    def of(self, net):
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in self.memo:
-                stack.pop()
-                continue
-            pending = [n for n in self._inputs(top) if n not in self.memo]
-            if pending:
-                stack.extend(pending)
-                continue
-            self.memo[top] = self._signature(top)
-            stack.pop()
-        return self.memo[net]
-
-    def _driver(self, net):
-        return self.netlist.driver.get(net)
-
-    def _inputs(self, net):
-        driver = self._driver(net)
-        if driver is None:
-            return []
-        master, connections = self.netlist.cells[driver[0]]
-        if SEQUENTIAL.match(master):
-            return []
-        pins = self.directions.get(master, {})
-        return [n for p, n in connections.items() if pins.get(p) != 'OUTPUT']
-
-    def _signature(self, net):
-        driver = self._driver(net)
-        if driver is None:
-            kind = self.netlist.ports.get(net)
-            return ('port', net) if kind == 'input' else ('open', net)
-        name, pin = driver
-        master, connections = self.netlist.cells[name]
-        if SEQUENTIAL.match(master):
-            return ('register', name, pin)
-        pins = self.directions.get(master, {})
-        inputs = sorted((re.sub(r'\d+$', '', p), self.memo[n]) for p, n in connections.items()
-                        if pins.get(p) != 'OUTPUT')
-        if BUFFER.match(master):
-            return inputs[0][1]
-        if INVERTER.match(master):
-            inner = inputs[0][1]
-            return inner[1] if inner[0] == 'not' else ('not', inner)
-        outputs = sorted(p for p in connections if pins.get(p) == 'OUTPUT')
-        return (function_name(master), pin if len(outputs) > 1 else '', tuple(inputs))

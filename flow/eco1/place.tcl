@@ -224,32 +224,37 @@ for {set bit 0} {$bit < 10} {incr bit} {
   lappend write_word [qn_of "aw_word\[$bit\]"]
 }
 
-add_cell eco1_read_low AND4x1_ASAP7_75t_R [list A [lindex $read_word 0] B [lindex $read_word 1] \
-  C [lindex $read_word 2] D {signal ar_word_3} Y {new eco1_read_low}]
-add_cell eco1_read_mid AND4x1_ASAP7_75t_R [list A [lindex $read_word 4] B [lindex $read_word 5] \
-  C [lindex $read_word 6] D [lindex $read_word 7] Y {new eco1_read_mid}]
-add_cell eco1_read_high AND4x1_ASAP7_75t_R [list A [lindex $read_word 8] B [lindex $read_word 9] \
-  C {signal arready} D {signal axi_run} Y {new eco1_read_high}]
-add_cell eco1_read_word AND3x1_ASAP7_75t_R {A {new eco1_read_low} B {new eco1_read_mid} C {new eco1_read_high} \
-  Y {new eco1_read_word}}
+# An address match is the AND of the ten word bits at the address's polarity, the channel's
+# ready and the AXI side out of reset: three AND4s (bits 3:0, bits 7:4, bits 9:8 with ready
+# and reset) and an AND3 of them
+proc address_group {name word_bits} {
+  set pins {}
+  foreach pin {A B C D} reference $word_bits {
+    lappend pins $pin $reference
+  }
+  add_cell $name AND4x1_ASAP7_75t_R [concat $pins [list Y [list new $name]]]
+}
+
+proc address_match {prefix word ready} {
+  address_group ${prefix}_low [lrange $word 0 3]
+  address_group ${prefix}_mid [lrange $word 4 7]
+  address_group ${prefix}_high [list [lindex $word 8] [lindex $word 9] $ready {signal axi_run}]
+  add_cell ${prefix}_word AND3x1_ASAP7_75t_R [list A [list new ${prefix}_low] B [list new ${prefix}_mid] \
+    C [list new ${prefix}_high] Y [list new ${prefix}_word]]
+}
+
+address_match eco1_read [lreplace $read_word 3 3 {signal ar_word_3}] {signal arready}
 
 # The core's reset comes from the clk domain and arrives last, so it enters at the end
 add_cell eco1_read_rescued AND2x4_ASAP7_75t_R {A {new eco1_read_word} B {signal core_run} Y {new eco1_read_rescued}}
 add_cell eco1_read_rescued_n NAND2x1_ASAP7_75t_R {A {new eco1_read_word} B {signal core_run} Y {new eco1_read_rescued_n}}
 
-add_cell eco1_status_low AND4x1_ASAP7_75t_R [list A [lindex $read_word 0] B {signal ar_word_1} \
-  C [lindex $read_word 2] D [lindex $read_word 3] Y {new eco1_status_low}]
+# Word 2 differs from word 8 in bits 3:0 alone
+address_group eco1_status_low [lrange [lreplace $read_word 1 1 {signal ar_word_1}] 0 3]
 add_cell eco1_read_status AND3x1_ASAP7_75t_R {A {new eco1_status_low} B {new eco1_read_mid} C {new eco1_read_high} \
   Y {new eco1_read_status}}
 
-add_cell eco1_write_low AND4x1_ASAP7_75t_R [list A [lindex $write_word 0] B [lindex $write_word 1] \
-  C [lindex $write_word 2] D {signal aw_word_3} Y {new eco1_write_low}]
-add_cell eco1_write_mid AND4x1_ASAP7_75t_R [list A [lindex $write_word 4] B [lindex $write_word 5] \
-  C [lindex $write_word 6] D [lindex $write_word 7] Y {new eco1_write_mid}]
-add_cell eco1_write_high AND4x1_ASAP7_75t_R [list A [lindex $write_word 8] B [lindex $write_word 9] \
-  C {signal awready} D {signal axi_run} Y {new eco1_write_high}]
-add_cell eco1_write_word AND3x1_ASAP7_75t_R {A {new eco1_write_low} B {new eco1_write_mid} C {new eco1_write_high} \
-  Y {new eco1_write_word}}
+address_match eco1_write [lreplace $write_word 3 3 {signal aw_word_3}] {signal awready}
 add_cell eco1_write_rescued_n NAND2x1_ASAP7_75t_R {A {new eco1_write_word} B {signal core_run} Y {new eco1_write_rescued_n}}
 
 # The counter's true outputs: an inverter of the cone where there is one, else a new one
@@ -515,12 +520,16 @@ detailed_placement -max_displacement 60
 check_placement -verbose
 
 # Scan enable from the nearest start scan flop's own net
+set start_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $new_cells [$inst getName]]} {
+    lappend start_flops $inst
+  }
+}
+
 proc nearest_scan_flop {x y} {
   set best ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $::new_cells [$inst getName]]} {
-      continue
-    }
+  foreach inst $::start_flops {
     lassign [centre $inst] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {

@@ -172,10 +172,7 @@ write_summary 16_eco1_route
 
 # Lengths of the nets that a new cell drives or reads, longest first
 set block [ord::get_db_block]
-set start_set {}
-foreach name $start_names {
-  dict set start_set $name 1
-}
+set start_set [start_cell_set $start_names]
 set lengths {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
