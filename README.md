@@ -107,8 +107,8 @@ layout as its start, and sign-off's frozen check):
   from a clean checkout of a release 1.2 commit, then `--record` and `--release` on both
   configurations, have not run.
 - The ECO's equivalence bad case (a read term left out) gives a difference at eight threads, as
-  CI runs it, but no answer at the default four, so `make eco1_checks_bad` fails on it; every
-  other bad case of the ECO fails as it must.
+  CI runs it, but no answer at the default four, so `make eco1_checks_bad` fails on it (signoff/pending,
+  `eco1_read_term_case`); every other bad case of the ECO fails as it must.
 - A workload with one to three idle cycles between codewords that all need pass two makes
   release 1.1's RTL read and write a channel LLR store at one address in one cycle; we reproduced
   it once with a one-line change to a copy of the bench (doc/release.rst, Open in release 1.2).
