@@ -41,7 +41,8 @@ module icd_axi_regs #(
   input  logic [31:0]  codeword_count,
   input  logic [31:0]  pass_two_count,
   input  logic [31:0]  failed_count,
-  input  logic [31:0]  framing_count
+  input  logic [31:0]  framing_count,
+  input  logic [31:0]  rescued_count
 );
 
   localparam logic [9:0] ID_WORD = 10'h000;
@@ -52,6 +53,7 @@ module icd_axi_regs #(
   localparam logic [9:0] PASS_TWO_WORD = 10'h005;
   localparam logic [9:0] FAILED_WORD = 10'h006;
   localparam logic [9:0] FRAMING_WORD = 10'h007;
+  localparam logic [9:0] RESCUED_WORD = 10'h008;
   localparam logic [9:0] COEF_FIRST_WORD = 10'h040;
   localparam logic [9:0] COEF_LAST_WORD = 10'h05D;
   localparam int COEF_WORDS = 30;
@@ -59,6 +61,8 @@ module icd_axi_regs #(
   localparam logic [7:0] LANES = 8'(BLOCKS_PER_CYCLE);
   localparam logic [7:0] ITERATION_LIMIT = 8'(icd_pkg::iteration_limit(BLOCKS_PER_CYCLE));
   localparam logic [31:0] ID_VALUE = {16'h1CD0, LANES, ITERATION_LIMIT};
+  // Layout revision in STATUS bits 11:8, 1 since the RESCUED counter (release 1.1 reads 0 there)
+  localparam logic [3:0] REVISION = 4'd1;
 
   logic         aw_valid;
   logic [9:0]   aw_word;
@@ -120,8 +124,8 @@ module icd_axi_regs #(
   assign write_is_commit = aw_word == COMMIT_WORD;
   assign write_stall = (commit_pending || commit_ack) && (write_is_coef || write_is_commit);
   assign write_accept = aw_valid && w_valid && !write_busy && !write_stall;
-  assign write_error = !(write_is_coef || (aw_word <= FRAMING_WORD))
-                     || (rst && ((aw_word == CTRL_WORD) || (aw_word >= CODEWORDS_WORD && aw_word <= FRAMING_WORD)));
+  assign write_error = !(write_is_coef || (aw_word <= RESCUED_WORD))
+                     || (rst && ((aw_word == CTRL_WORD) || (aw_word >= CODEWORDS_WORD && aw_word <= RESCUED_WORD)));
   assign write_coef_index = 5'(aw_word - COEF_FIRST_WORD);
 
   // The registered inputs still hold the accepted transfer while ready is high
@@ -160,8 +164,8 @@ module icd_axi_regs #(
   // Read decode
   assign read_accept = ar_valid && !read_busy;
   assign read_now = s_axi_arready;
-  assign read_error = !(((ar_word >= COEF_FIRST_WORD) && (ar_word <= COEF_LAST_WORD)) || (ar_word <= FRAMING_WORD))
-                    || (rst && ((ar_word == CTRL_WORD) || (ar_word >= CODEWORDS_WORD && ar_word <= FRAMING_WORD)));
+  assign read_error = !(((ar_word >= COEF_FIRST_WORD) && (ar_word <= COEF_LAST_WORD)) || (ar_word <= RESCUED_WORD))
+                    || (rst && ((ar_word == CTRL_WORD) || (ar_word >= CODEWORDS_WORD && ar_word <= RESCUED_WORD)));
   assign read_coef_index = 5'(ar_word - COEF_FIRST_WORD);
   assign read_coef = (read_coef_index < 5'(COEF_WORDS)) ? coef_word[read_coef_index] : 30'd0;
 
@@ -169,11 +173,12 @@ module icd_axi_regs #(
     case (ar_word)
       ID_WORD: read_value = ID_VALUE;
       CTRL_WORD: read_value = {30'd0, ctrl_pass_two_enable, ctrl_enable};
-      STATUS_WORD: read_value = {29'd0, bank_parity, rst, commit_pending};
+      STATUS_WORD: read_value = {20'd0, REVISION, 5'd0, bank_parity, rst, commit_pending};
       CODEWORDS_WORD: read_value = codeword_count;
       PASS_TWO_WORD: read_value = pass_two_count;
       FAILED_WORD: read_value = failed_count;
       FRAMING_WORD: read_value = framing_count;
+      RESCUED_WORD: read_value = rescued_count;
       default: read_value = {2'd0, read_coef};
     endcase
   end

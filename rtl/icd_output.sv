@@ -23,7 +23,8 @@ module icd_output (
   output logic [31:0]  codeword_count,
   output logic [31:0]  pass_two_count,
   output logic [31:0]  failed_count,
-  output logic [31:0]  framing_count
+  output logic [31:0]  framing_count,
+  output logic [31:0]  rescued_count
 );
 
   logic [1:0]   next_send;
@@ -43,6 +44,7 @@ module icd_output (
   logic         count_pass_two;
   logic         count_failed;
   logic         count_framing;
+  logic         count_rescued;
 
   assign direct_first = decision_valid
                       && (decision_index == 5'd0)
@@ -155,11 +157,13 @@ module icd_output (
       count_pass_two <= 1'b0;
       count_failed <= 1'b0;
       count_framing <= 1'b0;
+      count_rescued <= 1'b0;
     end else begin
       count_codeword <= pcs_last;
       count_pass_two <= pcs_last && pcs_status[1];
       count_failed <= pcs_last && !pcs_status[0];
       count_framing <= pcs_last && (pcs_status[6:4] != 3'd0);
+      count_rescued <= pcs_last && pcs_status[0] && pcs_status[1];
     end
   end
 
@@ -169,6 +173,7 @@ module icd_output (
       pass_two_count <= '0;
       failed_count <= '0;
       framing_count <= '0;
+      rescued_count <= '0;
     end else begin
       if (count_codeword) begin
         codeword_count <= codeword_count + 32'd1;
@@ -181,6 +186,9 @@ module icd_output (
       end
       if (count_framing) begin
         framing_count <= framing_count + 32'd1;
+      end
+      if (count_rescued) begin
+        rescued_count <= rescued_count + 32'd1;
       end
     end
   end

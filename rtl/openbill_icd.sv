@@ -158,6 +158,7 @@ module openbill_icd #(
   logic [31:0]  pass_two_count;
   logic [31:0]  failed_count;
   logic [31:0]  framing_count;
+  logic [31:0]  rescued_count;
 
   logic         unused;
 
@@ -466,7 +467,8 @@ module openbill_icd #(
     .codeword_count    (codeword_count),
     .pass_two_count    (pass_two_count),
     .failed_count      (failed_count),
-    .framing_count     (framing_count)
+    .framing_count     (framing_count),
+    .rescued_count     (rescued_count)
   );
 
   // AXI4-Lite registers
@@ -505,7 +507,8 @@ module openbill_icd #(
     .codeword_count       (codeword_count),
     .pass_two_count       (pass_two_count),
     .failed_count         (failed_count),
-    .framing_count        (framing_count)
+    .framing_count        (framing_count),
+    .rescued_count        (rescued_count)
   );
 
   // Scan chains are stitched after placement
