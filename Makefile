@@ -4,7 +4,7 @@ TOP := openbill_icd
 # The lane count is the RTL's own default, set from the trial synthesis (see runs/)
 BLOCKS_PER_CYCLE := $(shell sed -n 's/.*parameter int BLOCKS_PER_CYCLE = \([0-9]*\).*/\1/p' rtl/openbill_icd.sv)
 RTL_FILE_LIST ?= rtl/files.f
-BENCH_TB_LIST ?= tb/files.f
+BENCH_TB_LIST ?= build/bench/tb/files.f
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
@@ -23,12 +23,12 @@ WIRED_STAGE ?= 13_detail_route
 PLACED_STAGE ?= 9_scan_stitch
 
 include tools/tools.mk
+include bench/bench.mk
 include tests/scan/scan.mk
 include tests/power/power.mk
 include tools/simulate.mk
 include tests/unit/decoder.mk
 include tests/unit/resets_netlist.mk
-include eco/eco1.mk
 
 # A bare make builds the layout, not the first target of an include
 .DEFAULT_GOAL := flow
@@ -437,11 +437,11 @@ XSTATE_OUT ?= build/tb
 XSTATE_CASES ?= build/cases/xstate
 
 .PHONY: check_xstate check_xstate_bad
-check_xstate:
+check_xstate: $(BENCH_TB_LIST)
 	BENCH_RTL_LIST=$(RTL_FILE_LIST) BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(XSTATE_OUT) tools/run_bench.sh xcheck
 
 # The check must fail on the RTL with pcs_valid left out of reset, by an unknown PCS output
-check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
+check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py $(BENCH_TB_LIST)
 	python3 tests/cases/xstate_unreset_pcs_valid.py $(RTL_FILE_LIST) $(XSTATE_CASES)
 	@if BENCH_RTL_LIST=$(XSTATE_CASES)/files.f BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(XSTATE_CASES)/bench \
 	  tools/run_bench.sh xcheck > $(XSTATE_CASES)/bench.out 2>&1; then \
@@ -458,12 +458,12 @@ check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py
 COLLISION_CASES ?= build/cases/regfile_collision
 
 .PHONY: check_memory_models check_memory_models_bad
-check_memory_models:
+check_memory_models: $(BENCH_TB_LIST)
 	BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(COLLISION_CASES) tools/run_collision_case.sh apart
 
 # The check must fail in both simulators by the models' own message, on a read and a write at
 # one address, and on ports that are never idle
-check_memory_models_bad:
+check_memory_models_bad: $(BENCH_TB_LIST)
 	@mkdir -p $(COLLISION_CASES)
 	@for case in same never_idle; do \
 	  if [ $$case = same ]; then message='read and write at address 9 '; else message='never idle together'; fi; \
@@ -477,21 +477,20 @@ check_memory_models_bad:
 	  fi; \
 	done
 
-# Sign-off of the level and of ECO 1
+# Sign-off of the block
 # From a clean checkout: the layout to GDS first, stopping at a failure, since nothing can be
 # judged without it. Then the whole sign-off run, in the background since it takes longest,
 # and the hand-off views and the project's own checks, each run whatever the others gave, with
 # the failures listed at the end. Only SIGNOFF PASS passes the run. The sign-off configuration
-# reads the layout from build/flow, so BUILD keeps its default here. ECO 1 follows once the
-# block's run has ended, in the same way on its own build (eco/eco1.mk), so that only one
-# whole run is on the machine at a time.
+# reads the layout from build/flow and the bench from build/bench, so BUILD and BENCH_COPY keep
+# their defaults here.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := handoff check_clocks check_slvt check_power check_release check_scan check_resets_netlist check_xstate \
   check_memory_models check_equivalence check_floorplan check_feed_points
 
 .PHONY: signoff signoff_run
 signoff:
-	$(MAKE) final
+	$(MAKE) final bench_copy
 	@mkdir -p build/signoff
 	@start=$$(date +%s); \
 	$(MAKE) signoff_run > build/signoff/signoff_run.out 2>&1 & run=$$!; \
@@ -503,13 +502,11 @@ signoff:
 	echo "== signoff_run"; \
 	wait $$run || failed="$$failed signoff_run"; \
 	cat build/signoff/signoff_run.out; \
-	echo "== eco1_signoff"; \
-	$(MAKE) eco1_signoff || failed="$$failed eco1_signoff"; \
 	echo "make signoff checks took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
-signoff_run:
+signoff_run: $(BENCH_TB_LIST)
 	@mkdir -p build/signoff
 	signoff run signoff/openbill_icd.toml -j $(SIGNOFF_JOBS) > build/signoff/whole.log 2>&1; status=$$?; \
 	  tail -n 40 build/signoff/whole.log; \

@@ -62,13 +62,13 @@
   "bench": {
     "top": "openbill_icd_tb",
     "files": [
-      "tb/macros/fakeram7_256x32.sv",
-      "tb/macros/fakeregfile_128x64.sv",
-      "tb/macros/fakeregfile_32x46.sv",
-      "tb/macros/fakeregfile_64x64.sv",
-      "tb/cells/ICGx2_ASAP7_75t_R.sv",
-      "tb/icd_model_pkg.sv",
-      "tb/openbill_icd_tb.sv"
+      "build/bench/tb/macros/fakeram7_256x32.sv",
+      "build/bench/tb/macros/fakeregfile_128x64.sv",
+      "build/bench/tb/macros/fakeregfile_32x46.sv",
+      "build/bench/tb/macros/fakeregfile_64x64.sv",
+      "build/bench/tb/cells/ICGx2_ASAP7_75t_R.sv",
+      "build/bench/tb/icd_model_pkg.sv",
+      "build/bench/tb/openbill_icd_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -88,7 +88,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/icd_model_pkg.sv",
+  "model": "build/bench/tb/icd_model_pkg.sv",
   "macros": [
     "fakeregfile_32x46",
     "fakeregfile_64x64",

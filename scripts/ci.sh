@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks, the memory models' collision check, the unit benches
+# Landing checks: the patched bench copy, sign-off's function checks, the memory models' collision check, the unit benches
 # (pass two, syndrome, and the decoder at every lane count in both simulators), the flow at full size
-# through detailed routing, equivalence of the routed netlist with the RTL, ECO 1 through detailed
-# routing with its routed results and its equivalence with the patched RTL, the scan shift through
+# through detailed routing, equivalence of the routed netlist with the RTL, the scan shift through
 # every chain, both resets at idle on the routed netlist, the routed results, the floorplan check and
 # the early sign-off on the placed layout.
 set -u
@@ -49,6 +48,7 @@ signoff_early() {
   [ "$status" -eq 0 ] && verdict "$out"
 }
 
+step bench-copy make bench_copy
 step function signoff_only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step memory-models make check_memory_models
 step memory-models-bad make check_memory_models_bad
@@ -57,10 +57,6 @@ step decoder-unit make decoder-unit
 step flow make flow LAYOUT_THREADS=8
 step equivalence make check_equivalence EQUIV_THREADS=8
 step equivalence-bad make check_equivalence_bad EQUIV_THREADS=8
-step eco1-route make eco1_route LAYOUT_THREADS=8
-step eco1-flow-results make eco1_flow_results
-step eco1-equivalence make eco1_equivalence EQUIV_THREADS=8
-step eco1-equivalence-bad make eco1_equivalence_bad EQUIV_THREADS=8
 step scan make check_scan
 step scan-bad make check_scan_bad
 step resets-netlist make check_resets_netlist

@@ -21,19 +21,19 @@ sdc = ["flow/constraints/openbill_icd_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["tb/macros/fakeregfile_32x46.sv"]
+model = ["build/bench/tb/macros/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
+model = ["build/bench/tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
+model = ["build/bench/tb/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.sv"]
+model = ["build/bench/tb/macros/fakeram7_256x32.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -7,9 +7,9 @@ POWER_RUNS := workload partial idle
 POWER_SEED_workload := 1
 POWER_SEED_partial := 3
 POWER_SEED_idle := 4
-# An ECO's build runs its patched copies of the bench and the code package
+# The bench is the patched copy that the block is judged by (bench/bench.mk)
 POWER_RTL_DIR ?= rtl
-POWER_TB_DIR ?= tb
+POWER_TB_DIR ?= $(BENCH_COPY)/tb
 export POWER_RTL_DIR POWER_TB_DIR
 POWER_TB_FILES := $(POWER_RTL_DIR)/icd_code_pkg.sv $(shell sed -e 's|//.*||' $(POWER_TB_DIR)/files.f 2>/dev/null)
 
@@ -18,7 +18,7 @@ POWER_TB_FILES := $(POWER_RTL_DIR)/icd_code_pkg.sv $(shell sed -e 's|//.*||' $(P
 power: $(foreach run,$(POWER_RUNS),$(REPORTS)/power_$(run)_slow.rpt $(REPORTS)/power_$(run)_typical.rpt)
 
 # Simulation model of the netlist and the bench
-$(POWER_SIM)/sums/model.sum: $(POWER_NETLIST) $(POWER_TB_FILES) tests/power/run.sh tests/power/activity_main.cpp \
+$(POWER_SIM)/sums/model.sum: $(POWER_NETLIST) $(POWER_TB_FILES) $(BENCH_COPY_LIST) $(BENCH_PATCHES) tests/power/run.sh tests/power/activity_main.cpp \
   tests/scan/cell_models.tcl FORCE
 	$(call content_sum,$(shell verilator --version))
 
