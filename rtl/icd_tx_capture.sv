@@ -1,9 +1,12 @@
 // Transmit history by time, and the echo window of the canceller.
 // Each four cycles of the port registers are packed into a word, written in phase 0 of the
-// next four cycles at the word address of its time. Reads in phase 2 fill a queue of up to
-// three words, and each advance shifts the pair after the cursor into a 33-pair window of
-// the times cursor - 32 to cursor. While no run streams, the cursor moves to the requested
-// start time, stepping at most 36 pairs or first jumping to 32 to 35 pairs before it.
+// next four cycles at the word address of its time. Two readers share the other phases. The
+// seek reader reads in phase 3: it moves its cursor to the requested start time, stepping at
+// most 36 pairs or first jumping to 32 to 35 pairs before it, and holds the 33-pair window of
+// the times cursor - 32 to cursor with three words queued behind it. When a launched run is
+// due, the run reader takes that window and queue over and streams them, reading in phase 2,
+// so the seek reader is free for the next start time while a run streams and a run can follow
+// the previous one without a gap, whatever the spacing of their start times.
 module icd_tx_capture (
   input  logic         clk,                // ungated
   input  logic         rst,
@@ -42,43 +45,54 @@ module icd_tx_capture (
   logic [8:0]   fill_count;
 
   logic         memory_write;
-  logic         memory_read;
   logic [7:0]   memory_address;
   // Bits 31:20 of a history word are written as zero and never read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]  read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         data_written;
+  logic [23:0]  pushed;
 
-  logic [9:0]   read_word;
-  logic [9:0]   read_age;
-  logic         read_complete;
-  logic         read_written;
-  logic         in_flight;
-  logic         in_flight_written;
-
-  logic [23:0]  queue [3];
-  logic [1:0]   queue_count;
-
-  logic [11:0]  cursor;
+  // Run reader
+  logic         run_read;
+  logic [9:0]   run_read_word;
+  logic [9:0]   run_read_age;
+  logic         run_in_flight;
+  logic         run_push;
+  logic [23:0]  run_queue [3];
+  logic [1:0]   run_queue_count;
+  logic [11:0]  run_cursor;
+  logic [11:0]  run_next_time;
+  logic         run_pop;
   logic [7:0]   remaining;
-  logic [11:0]  target;
-  logic         target_valid;
-  logic [11:0]  idle_count;
-  logic         stale;
-
   logic         streaming;
-  logic         first_advance;
+  logic         streams_on;
+  logic         take;
+  logic         taken;
+
+  // Seek reader
+  logic         seek_read;
+  logic [9:0]   seek_read_word;
+  logic [9:0]   seek_read_age;
+  logic         seek_in_flight;
+  logic         seek_push;
+  logic [23:0]  seek_queue [3];
+  logic [1:0]   seek_queue_count;
+  logic [11:0]  seek_cursor;
+  logic [197:0] seek_window;
+  logic [11:0]  seek_next_time;
+  logic         seek_pop;
   logic         seek;
   logic [11:0]  distance;
   logic         jump;
   logic         step;
-  logic         advance;
-  logic [11:0]  next_time;
-  logic [5:0]   next_pair;
-  logic         pop;
-  logic         push;
-  logic [23:0]  pushed;
   logic [11:0]  jump_base;
+  logic         in_place;
+
+  logic [11:0]  target;
+  logic         target_valid;
+  logic [11:0]  idle_count;
+  logic         stale;
   logic         accept;
 
   assign phase = cycle_count[1:0];
@@ -125,108 +139,51 @@ module icd_tx_capture (
     end
   end
 
-  // History macro, write in phase 0 and read in phase 2
-  assign read_age = now_word - read_word;
-  assign read_complete = (read_age != 10'd0) && !read_age[9];
-  assign read_written = fill_count[8] || ({1'b0, read_word[7:0]} < fill_count);
-
+  // History macro, write in phase 0, run reads in phase 2 and seek reads in phase 3
+  // A word can be read once the write of its four cycles is done.
+  assign run_read_age = now_word - run_read_word;
+  assign seek_read_age = now_word - seek_read_word;
   assign memory_write = (phase == 2'd0) && pack_full;
-  assign memory_read = (phase == 2'd2) && (queue_count != 2'd3) && read_complete && !jump;
-  assign memory_address = memory_write ? 8'(now_word[7:0] - 8'd1) : read_word[7:0];
+  assign run_read = (phase == 2'd2) && (run_queue_count != 2'd3)
+                 && (run_read_age != 10'd0) && !run_read_age[9];
+  assign seek_read = (phase == 2'd3) && (seek_queue_count != 2'd3)
+                  && (seek_read_age != 10'd0) && !seek_read_age[9] && !jump;
+
+  always_comb begin
+    if (memory_write) begin
+      memory_address = 8'(now_word[7:0] - 8'd1);
+    end else if (phase == 2'd2) begin
+      memory_address = run_read_word[7:0];
+    end else begin
+      memory_address = seek_read_word[7:0];
+    end
+  end
 
   icd_sram_256x32 u_history (
     .clk          (clk),
-    .enable       (memory_write || memory_read),
+    .enable       (memory_write || run_read || seek_read),
     .write_enable (memory_write),
     .address      (memory_address),
     .write_data   ({12'd0, pack_valid, pack_symbols}),
     .read_data    (read_data)
   );
 
-  // Cursor control
-  assign streaming = remaining != 8'd0;
-  assign first_advance = echo_advance && !streaming;
-  assign distance = target - cursor;
-  assign seek = target_valid && !streaming && !echo_hold && !echo_advance && ((cursor != target) || stale);
-  assign jump = seek && (stale || (distance > 12'd36));
-  assign step = seek && !jump && (queue_count != 2'd0);
-  assign advance = echo_advance || step;
-  assign jump_base = (target - 12'd32) & ~12'd3;
-
-  assign next_time = cursor + 12'd1;
-  assign next_pair = queue[0][6*next_time[1:0] +: 6];
-  assign pop = advance && (next_time[1:0] == 2'd3);
-  assign push = in_flight && (phase == 2'd3) && !jump;
+  always_ff @(posedge clk) begin
+    data_written <= fill_count[8] || ({1'b0, memory_address} < fill_count);
+  end
 
   // Levels for the echo taps
   // Gray code 00 and 10 are the outer levels and a set first bit is a positive level. A symbol
   // sent with tx_valid low, or from a word never written, has no level.
   for (genvar i = 0; i < 4; i++) begin : cycle
     logic valid;
-    assign valid = read_data[16 + i] & in_flight_written;
+    assign valid = read_data[16 + i] & data_written;
     for (genvar l = 0; l < 2; l++) begin : lane
       logic [1:0] gray;
       assign gray = read_data[4*i + 2*l +: 2];
       assign pushed[6*i + 3*l + 2] = valid & gray[1];
       assign pushed[6*i + 3*l + 1] = valid & ~gray[0];
       assign pushed[6*i + 3*l] = valid & gray[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_word <= 10'd0;
-      in_flight <= 1'b0;
-      queue_count <= 2'd0;
-    end else if (jump) begin
-      read_word <= jump_base[11:2];
-      in_flight <= 1'b0;
-      queue_count <= 2'd0;
-    end else begin
-      if (memory_read) begin
-        read_word <= read_word + 10'd1;
-      end
-      in_flight <= memory_read;
-      queue_count <= queue_count - {1'b0, pop} + {1'b0, push};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_flight_written <= read_written;
-  end
-
-  // Word queue
-  always_ff @(posedge clk) begin
-    logic [1:0] kept;
-    kept = queue_count - {1'b0, pop};
-    if (pop) begin
-      queue[0] <= queue[1];
-      queue[1] <= queue[2];
-    end
-    if (push) begin
-      queue[kept] <= pushed;
-    end
-  end
-
-  // Window and cursor
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cursor <= 12'd0;
-      echo_window <= '0;
-    end else if (jump) begin
-      cursor <= jump_base - 12'd1;
-    end else if (advance) begin
-      cursor <= next_time;
-      echo_window <= {next_pair, echo_window[197:6]};
-    end
-  end
-
-  // Run length
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      remaining <= 8'd0;
-    end else if (echo_advance) begin
-      remaining <= streaming ? remaining - 8'd1 : 8'd255;
     end
   end
 
@@ -240,14 +197,67 @@ module icd_tx_capture (
     end else if (accept) begin
       target_valid <= 1'b1;
       target <= echo_request ? echo_request_time : prefetch_time;
-    end else if (first_advance) begin
+    end else if (take && (seek_cursor == target)) begin
       target_valid <= 1'b0;
+    end
+  end
+
+  // Seek cursor
+  // A launched run keeps its target, so the seek reader stands still under echo_hold.
+  assign distance = target - seek_cursor;
+  assign seek = target_valid && !echo_hold && ((seek_cursor != target) || stale);
+  assign jump = seek && (stale || (distance > 12'd36));
+  assign step = seek && !jump && (seek_queue_count != 2'd0);
+  assign jump_base = (target - 12'd32) & ~12'd3;
+  assign seek_next_time = seek_cursor + 12'd1;
+  assign seek_pop = step && (seek_next_time[1:0] == 2'd3);
+  assign seek_push = seek_in_flight && (phase == 2'd0) && !jump;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seek_read_word <= 10'd0;
+      seek_in_flight <= 1'b0;
+      seek_queue_count <= 2'd0;
+    end else if (jump) begin
+      seek_read_word <= jump_base[11:2];
+      seek_in_flight <= 1'b0;
+      seek_queue_count <= 2'd0;
+    end else begin
+      if (seek_read) begin
+        seek_read_word <= seek_read_word + 10'd1;
+      end
+      seek_in_flight <= seek_read;
+      seek_queue_count <= seek_queue_count - {1'b0, seek_pop} + {1'b0, seek_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] kept;
+    kept = seek_queue_count - {1'b0, seek_pop};
+    if (seek_pop) begin
+      seek_queue[0] <= seek_queue[1];
+      seek_queue[1] <= seek_queue[2];
+    end
+    if (seek_push) begin
+      seek_queue[kept] <= pushed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seek_cursor <= 12'd0;
+      seek_window <= '0;
+    end else if (jump) begin
+      seek_cursor <= jump_base - 12'd1;
+    end else if (step) begin
+      seek_cursor <= seek_next_time;
+      seek_window <= {seek_queue[0][6*seek_next_time[1:0] +: 6], seek_window[197:6]};
     end
   end
 
   // A cursor idle for 2,048 cycles may alias a new target modulo 4,096, so it jumps then.
   always_ff @(posedge clk) begin
-    if (rst || advance || jump) begin
+    if (rst || step || jump) begin
       idle_count <= 12'd0;
     end else if (!stale) begin
       idle_count <= idle_count + 12'd1;
@@ -256,10 +266,87 @@ module icd_tx_capture (
 
   assign stale = idle_count[11];
 
-  // A target reached from idle also waits for two queued words, so the run cannot underflow.
+  // Hand-over
+  // A run launches only with the seek reader in place, which then stands still under
+  // echo_hold. Its window and queue pass to the run reader once, as soon as the previous run
+  // has taken its last tap, so at the latest in the cycle before the first tap. A request
+  // accepted in the launch cycle moves only the target, for the run after.
+  assign in_place = target_valid && (seek_cursor == target) && (seek_queue_count == 2'd3);
+  assign streaming = remaining != 8'd0;
+  assign streams_on = echo_advance ? (!streaming || (remaining != 8'd1)) : streaming;
+  assign take = echo_hold && !taken && !streams_on;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= echo_hold && (taken || take);
+    end
+  end
+
+  // Run reader
+  assign run_next_time = run_cursor + 12'd1;
+  assign run_pop = echo_advance && (run_next_time[1:0] == 2'd3);
+  assign run_push = run_in_flight && (phase == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_read_word <= 10'd0;
+      run_in_flight <= 1'b0;
+      run_queue_count <= 2'd0;
+    end else if (take) begin
+      run_read_word <= seek_read_word;
+      run_in_flight <= 1'b0;
+      run_queue_count <= seek_queue_count;
+    end else begin
+      if (run_read) begin
+        run_read_word <= run_read_word + 10'd1;
+      end
+      run_in_flight <= run_read;
+      run_queue_count <= run_queue_count - {1'b0, run_pop} + {1'b0, run_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] kept;
+    kept = run_queue_count - {1'b0, run_pop};
+    if (take) begin
+      run_queue <= seek_queue;
+    end else begin
+      if (run_pop) begin
+        run_queue[0] <= run_queue[1];
+        run_queue[1] <= run_queue[2];
+      end
+      if (run_push) begin
+        run_queue[kept] <= pushed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_cursor <= 12'd0;
+      echo_window <= '0;
+    end else if (take) begin
+      run_cursor <= seek_cursor;
+      echo_window <= seek_window;
+    end else if (echo_advance) begin
+      run_cursor <= run_next_time;
+      echo_window <= {run_queue[0][6*run_next_time[1:0] +: 6], echo_window[197:6]};
+    end
+  end
+
+  // Run length
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remaining <= 8'd0;
+    end else if (echo_advance) begin
+      remaining <= streaming ? remaining - 8'd1 : 8'd255;
+    end
+  end
+
   assign echo_target_valid = target_valid;
   assign echo_target = target;
-  assign echo_ready = target_valid && !stale && (cursor + {4'd0, remaining} == target)
-                   && (streaming || (queue_count[1] && !seek));
+  assign echo_ready = in_place && !stale;
 
 endmodule

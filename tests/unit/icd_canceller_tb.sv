@@ -164,16 +164,17 @@ module icd_canceller_tb;
   always @(posedge clk) begin
     if (verbose && time_now % 1000 == 0) begin
       $display("[%0d] busy %0d pending %0d echo ready %0d target %0d cursor %0d", time_now, busy,
-               u_canceller.pending, echo_ready, echo_target, u_tx.cursor);
+               u_canceller.pending, echo_ready, echo_target, u_tx.run_cursor);
     end
   end
 
   always @(posedge clk) begin
     if (verbose && (time_now < 40 || (u_tx.seek && time_now < 400))) begin
       $display("[%0d] cc %0d jump %0d mw %0d mr %0d rw %0d fill %0d push %0d pushed %h rd %h written %0d count %0d",
-               time_now, cycle_count, u_tx.jump, u_tx.memory_write, u_tx.memory_read, u_tx.read_word, u_tx.fill_count,
-               u_tx.push, u_tx.pushed, u_tx.read_data, u_tx.in_flight_written, u_tx.queue_count);
-      $display("    cursor %0d step %0d adv %0d next %b top %b target %0d tv %0d", u_tx.cursor, u_tx.step, u_tx.advance, u_tx.next_pair, echo_window[197:192], u_tx.target, u_tx.target_valid);
+               time_now, cycle_count, u_tx.jump, u_tx.memory_write, u_tx.seek_read, u_tx.seek_read_word, u_tx.fill_count,
+               u_tx.seek_push, u_tx.pushed, u_tx.read_data, u_tx.data_written, u_tx.seek_queue_count);
+      $display("    cursor %0d step %0d top %b target %0d tv %0d take %0d", u_tx.seek_cursor, u_tx.step,
+               echo_window[197:192], u_tx.target, u_tx.target_valid, u_tx.take);
     end
   end
 
@@ -354,7 +355,7 @@ module icd_canceller_tb;
   // Transmit capture follows the run start time at every tap
   always @(posedge clk) begin
     if (!rst && echo_advance) begin
-      if (u_tx.queue_count == 2'd0) begin
+      if (u_tx.run_queue_count == 2'd0) begin
         $display("ERROR: " , "echo queue empty at a tap");
         errors <= errors + 1;
       end
@@ -374,8 +375,8 @@ module icd_canceller_tb;
           errors <= errors + 1;
         end
       end
-      if (u_tx.cursor != 12'(runs[writing_tap_run()].start_abs + int'(u_canceller.tap_pair))) begin
-        $display("ERROR: " , "echo cursor %0d at pair %0d", u_tx.cursor, u_canceller.tap_pair);
+      if (u_tx.run_cursor != 12'(runs[writing_tap_run()].start_abs + int'(u_canceller.tap_pair))) begin
+        $display("ERROR: " , "echo cursor %0d at pair %0d", u_tx.run_cursor, u_canceller.tap_pair);
         errors <= errors + 1;
       end
     end
