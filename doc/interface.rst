@@ -68,11 +68,12 @@ Late marker       A valid pair without a marker follows a codeword's 256th pair,
                   that codeword is sent with status bit 6.
 Disabled          A marker that arrives while ``CTRL.ENABLE`` is low starts no codeword, and its
                   256 pairs are dropped without a status. Valid pairs after those, up to the next
-                  marker, are late pairs for that codeword (status bit 6). A codeword already
-                  started completes, unless the disabled marker comes before its 256th pair.
-                  It is then dropped as at an early marker, and status bit 5 goes to the next
-                  codeword that starts. A marker among a disabled marker's 256 pairs ends them
-                  and sets no status bit.
+                  marker, are late pairs for that codeword (status bit 6). Late pairs before a
+                  disabled marker also set status bit 6 of the next codeword that starts. A
+                  codeword already started completes, unless the disabled marker comes before its
+                  256th pair. It is then dropped as at an early marker, and status bit 5 goes to
+                  the next codeword that starts. A marker among a disabled marker's 256 pairs ends
+                  them and sets no status bit.
 ================  ==============================================================================
 
 A marker is judged against ``CTRL.ENABLE`` as it stands after the second ``clk`` edge that follows
@@ -101,7 +102,8 @@ Bit  ``pcs_status``
 
 The latency from a codeword's last pair to its ``pcs_last`` word is at most 580 cycles for a
 codeword alone in the block, and one codeword every 256 cycles is sustained with every codeword
-needing pass two.
+needing pass two. At any rate up to one codeword every 256 cycles, every codeword's latency is at
+most 836 cycles (580 plus one codeword period).
 
 Registers
 ---------
@@ -155,8 +157,10 @@ one cycle, and the write takes effect at the edge that ends that cycle, which we
 edge. ``bvalid`` follows in the next cycle. It accepts a read by raising ``arready`` for one cycle,
 captures the data at its handshake edge, and raises ``rvalid`` in the next cycle. The slave
 registers its inputs, so on a free channel ready rises at the second edge after valid rises (for a
-write, the later of ``awvalid`` and ``wvalid``). No new request is accepted on a channel until its
-response has been taken, and reads are never stalled.
+write, the later of ``awvalid`` and ``wvalid``). A request whose valid is already high when the
+previous response is taken gets ready at the first edge after that response's handshake edge. No
+new request is accepted on a channel until its response has been taken, and reads are never
+stalled.
 
 ==========================================  ===========================================
 Case                                        Outcome
@@ -186,8 +190,9 @@ Counter read while the counter changes      the value before or after the change
 ``COMMIT_PENDING`` clears one ``axi_clk`` edge after the copy, so for that one edge STATUS can
 show the commit pending with the new ``BANK_PARITY``. A ``CTRL`` write takes effect in the
 datapath at the first ``clk`` edge after its handshake edge. A codeword takes ``CTRL.PASS2_EN`` as
-it is when its pass one ends. A counter includes a codeword from the second ``clk`` edge after the
-edge that raises the codeword's ``pcs_last``.
+it is when its pass one ends, at one ``clk`` edge between its last pair and its first output word,
+and codewords take it in the order of their markers. A counter includes a codeword from the second
+``clk`` edge after the edge that raises the codeword's ``pcs_last``.
 
 No memory of the block can be reached from the ports. The coefficient banks are registers, and
 the sharing of the internal stores is specified in *openbill-icd design plan*, section Memories.
@@ -212,17 +217,20 @@ Reset           Effect
                 ``pcs_*`` outputs are zero, ``CTRL`` returns to 0x3, and the working bank,
                 ``BANK_PARITY`` and the counters return to zero. Datapath registers that a pass
                 writes before it reads are not reset. A pending commit is cancelled. The AXI
-                slave keeps running and answers SLVERR for ``clk``-domain registers, and
-                accesses to them whose handshake edge comes after ``clk`` edge ``E0 + 1``
-                complete normally. Front-end and transmit pairs are taken from edge ``E0 + 2``
-                on.
+                slave keeps running. From the edge at which the ``clk`` domain is reset,
+                ``STATUS.CORE_RESET`` is set and accesses to ``clk``-domain registers answer
+                SLVERR. Accesses to them whose handshake edge comes after ``clk`` edge
+                ``E0 + 1`` complete normally. Front-end and transmit pairs are taken from edge
+                ``E0 + 2`` on. Pairs sampled before edge ``E0 + 2`` are ignored and set no
+                status bit.
 ``axi_rst_n``   Minimum 4 ``axi_clk`` cycles low. From the third ``axi_clk`` edge after the pin
                 falls (or the fourth, as above), every ``axi_clk`` flop is reset. Outstanding
                 transfers are dropped, the AXI outputs are zero, the shadow bank is zero and a
-                pending commit not yet copied is cancelled. The datapath runs on with its
-                ``CTRL`` and working bank. The AXI inputs are sampled again from edge
-                ``E0 + 2``, so a request whose valid is high there completes its handshake at
-                edge ``E0 + 4`` at the earliest.
+                pending commit not yet copied is cancelled. A write whose ``awready`` and
+                ``wready`` are already high when the pin falls may still take effect. The
+                datapath runs on with its ``CTRL`` and working bank. The AXI inputs are sampled
+                again from edge ``E0 + 2``, so a request whose valid is high there completes its
+                handshake at edge ``E0 + 4``.
 Both            Both effects, in either order of assertion and of release. Traffic and accesses
                 may start as each domain allows.
 ==============  ===================================================================================
