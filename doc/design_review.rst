@@ -17,15 +17,15 @@ the plan, again with nothing run, gave the cases R1 to R5.
    * - 1. With every codeword failing pass one, pass two of ``k`` ends 514 cycles after its pass one starts, past the 512 of two periods, so each codeword slips a cycle until latency passes 580 and arrival overwrites an unread LLR slot. Reordering the passes needs a two-deep decision buffer and can deadlock.
      - serious
      - Pass-two load starts once the decoder is free and no earlier than 37 cycles before the canceller ends, and reads a column only after its write-back. Pass two of ``k`` runs before pass one of ``k + 2``.
-     - ``+test=workload`` (150 or more back-to-back failing codewords, latency held at its first value, every output against the model), ``+test=fcc`` (fail, converge, converge), FIGURE cycles_per_codeword and latency_cycles
+     - ``+test=workload`` (150 or more back-to-back failing codewords, latency held at its first value, every output against the model, FIGURE cycles_per_codeword), ``+test=pattern`` (fail, converge, converge, repeated 20 times), ``+test=latency`` (FIGURE latency_cycles)
    * - 2. The first pair after idle is lost when the port registers sit behind the arrival gate, and the last pair when the gate closes before the stores are written.
      - serious
      - Port registers and a two-pair holding stage on the ungated clock, gate held open until the last write.
-     - ``+test=framing`` (idle gaps of varied length, a marker in the first cycle after idle and after reset, a codeword ending just before idle)
+     - ``+test=framing`` (idle gaps of varied length, a marker in the first cycle after idle, a codeword ending just before idle), ``+test=first`` and ``+test=resets`` (a marker in the first cycle after ``rst_n``), ``+test=idle`` (a codeword after 6,000 idle cycles)
    * - 3. Coefficient writes during traffic mix old and new taps within one codeword.
      - serious
      - Shadow bank, and a commit into the working bank at a canceller codeword boundary, with a pending bit.
-     - ``+test=commit`` (every coefficient rewritten under full load, commits at random times, each codeword matched to one set)
+     - ``+test=axi`` (every coefficient rewritten under full load, commits at random times, each codeword matched to one set)
    * - 4. A reset of one domain alone corrupts a crossing, or the AXI slave answers OKAY for ``clk`` registers still in reset.
      - serious
      - Synchronizers that assert and release on the clock, synchronous resets elsewhere, crossing flops reset in their own domain, SLVERR while ``CORE_RESET``.
@@ -33,7 +33,7 @@ the plan, again with nothing run, gave the cases R1 to R5.
    * - 5. The first codeword after reset or idle takes taps from soft symbols and transmit words never written, and X reaches the PCS in four-state simulation.
      - serious
      - Previous soft symbols count only when the previous codeword ended in the cycle before, the transmit ring is written by time with a fill count, and earlier taps see zero.
-     - Four-state simulation through a first codeword that needs pass two, and model comparison of the first codeword after reset and after idle (``+test=framing``)
+     - Four-state simulation of ``+test=xcheck`` through a first codeword that needs pass two (``make check_xstate``), and model comparison of the first codeword after reset and after idle (``+test=first``)
    * - 6. The cold echo window costs 33 to 39 cycles more than budgeted.
      - minor
      - Prefetch of the window during pass one, stated in the latency table.
@@ -61,7 +61,7 @@ the plan, again with nothing run, gave the cases R1 to R5.
    * - R1. A commit that waits for a failing codeword can copy a half-written second tap set written meanwhile.
      - serious
      - Copy at once when the canceller is idle, else at its next codeword boundary, and stall shadow writes while pending.
-     - ``+test=commit`` (commit pending on a good link, writes stalled while pending)
+     - ``+test=axi`` (a commit on a good link copied while the canceller is idle, writes stalled while a commit is pending)
    * - R2. Flops behind closed clock gates never see the synchronous reset, so a codeword waiting in the decision buffer leaves after reset.
      - serious
      - Every ``clk`` gate is forced open while the synchronized reset is asserted, and the minimum reset length covers it.
@@ -69,7 +69,7 @@ the plan, again with nothing run, gave the cases R1 to R5.
    * - R3. A gap in ``tx_valid`` shifts every later echo tap of the codeword.
      - serious
      - Transmit ring written by time with a valid bit per cycle, so silent symbols count as zero and later ones keep their time.
-     - ``+test=workload`` and ``+test=commit`` with ``tx_valid`` gaps, against the model
+     - The canceller's unit bench only (``tests/unit/icd_canceller_tb.sv``, in CI's unit step), which drops ``tx_valid`` one cycle in ten and checks every cleaned sample against its model. No run of the top-level bench drops ``tx_valid`` inside a codeword. ``+test=first`` drops it only during idle, inside the echo window of the first samples of the codeword that follows.
    * - R4. Two early markers let a later codeword overwrite the FFE slot of a good codeword before its pass two.
      - serious
      - At an early marker the new codeword takes the short one's slots, and the short one is never decoded.
