@@ -265,8 +265,9 @@ The transmit history is written by time, whatever ``tx_valid`` is. Word ``a`` ho
 cycles whose cycle count has bits 9:2 equal to ``a``. Cycle ``i`` of the word stores its two
 symbols in bits ``4i + 3`` to ``4i`` and ``tx_valid`` in bit ``16 + i``, so the ring holds 1,024
 cycles and a symbol sent with ``tx_valid`` low reads as zero. The single port takes one write
-and one read in each four cycles, in fixed phases. A fill count since reset marks words that
-were never written, and they also read as zero.
+and up to two reads in each four cycles, in fixed phases: the write in phase 0, the reader of the
+running canceller run in phase 2 and the reader that seeks the next run's window in phase 3. A
+fill count since reset marks words that were never written, and they also read as zero.
 
 Every macro has a typical timing view only, so its timing is derated by 10% and every figure
 that rests on it is an estimate.
@@ -297,11 +298,11 @@ This leaves 66 cycles against the 580 of the specification. At C = 2, where each
 iteration, a codeword alone in the block that runs both passes leaves 484 to 491 cycles after its
 last pair, the spread coming from the phase of the eight-cycle frame at which it arrives. The canceller's fill assumes that
 the echo window of its first sample pair was prefetched from the transmit history during pass
-one, in read slots that are free then. Without it the cold window would cost up to 39 more
-cycles. At full load the transmit stream takes every read slot, so there is nothing free to
-prefetch in. There the window runs on from the previous codeword instead: when a codeword starts
-256 cycles after the one before it, the window is already in place as that run ends, and the
-next run follows with no gap.
+one. Without it the cold window would cost up to 39 more cycles. Under load the window of the
+next run is prepared while the current run streams: the capture has a second reader that seeks
+the next start time in a read slot of its own and holds that window, and the running run's reader
+takes it over at the run boundary. So the next run follows with no gap whatever the spacing of
+the two codewords, and the canceller keeps pace at every arrival rate up to the rated one.
 
 At full load every codeword fails pass one and one codeword arrives every 256 cycles. Counting
 from codeword ``n``'s last pair, pass one of ``n + 1`` holds the decoder until cycle 381. Only
@@ -312,6 +313,12 @@ pass two of every 256, and both passes with their loads share a margin of 12 cyc
 skew between an extraction and the load behind it. The 33 cycles between the turbo loop (479
 cycles from pass-one load start to pass-two release) and two codeword periods belong to the
 canceller alone, which is busy 256 of every 256 cycles and can never recover a cycle.
+
+At spacings between 256 and about 445 cycles, pass one of ``n + 1`` is ready before pass two of
+``n`` and goes ahead of it, as the first scheduling rule below allows. Latency then follows the
+spacing, at C = 2 about 501 cycles plus the idle cycles between codewords, up to about 690
+cycles. This is the case for which the interface gives 836 cycles (580 plus one codeword
+period) under load, rather than the 580 of a codeword alone.
 
 Scheduling rules:
 

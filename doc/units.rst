@@ -119,11 +119,14 @@ and ``busy``, so every read and write-back of a run must fall between them and `
 
 The transmit capture runs on the ungated clock, takes the ``tx_`` ports, holds the transmit
 history macro and serves the canceller through an echo window of 33 pairs (198 bits, each
-symbol as positive, outer and inner flags). It writes in phase 0 and reads in phase 2 of every
-four cycles. The control unit hints the next start time with ``prefetch_request`` and
-``prefetch_time`` at least 40 cycles ahead, and a run launches in phase 7 once the window is
-ready at its start time. A window that sat idle for 2,048 cycles is taken as stale and sought
-anew, which keeps the 12-bit time from aliasing.
+symbol as positive, outer and inner flags). It writes in phase 0 of every four cycles. A seek
+reader, reading in phase 3, moves to the requested start time and holds that window with three
+words queued behind it. The control unit hints the next start time with ``prefetch_request`` and
+``prefetch_time`` at least 40 cycles ahead, and a run launches in phase 7 once the seek reader is
+in place at its start time. The run reader takes the seek reader's window and queue over as soon
+as the previous run has taken its last tap, and streams them, reading in phase 2, so the seek
+reader is free for the next start time during a run. A window that sat idle for 2,048 cycles is
+taken as stale and sought anew, which keeps the 12-bit time from aliasing.
 
 icd_redetect
 ------------
