@@ -133,7 +133,11 @@ ECO 1 review
 The plan for release 1.2, the ``RESCUED`` counter and ``STATUS.REVISION`` taken as a functional
 ECO on release 1.1's routed database (the plan's section on ECO 1), was read against the
 requirements, the plan and release 1.1's interface, RTL and records before the ECO was built. Its
-cases are numbered E1 to E4.
+cases are numbered E1 to E4. The tests and runs named here belong to the ECO candidate and run at
+commit 23cf8ab, where ``eco/tb.patch`` is today's ``bench/rescued.patch``. From release 1.3 the
+counter is in the RTL and the layout is built by the block's flow, so E3 and E4, which concern
+patching a routed database, no longer apply, and E1 and E2 are covered by the block's own power
+checks, equivalence check and bench.
 
 .. list-table::
    :header-rows: 1

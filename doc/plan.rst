@@ -463,24 +463,21 @@ each crossing. The chip's grid is on M8 and M9, and its M8 straps are assumed to
 cross the block every 20 um for each rail. Those crossings are the feed points for IR analysis,
 with 2 mW added for each macro. Signals stay on M1 to M7.
 
-ECO 1: the RESCUED counter
---------------------------
+The RESCUED counter and ECO 1
+-----------------------------
 
-Release 1.2 adds the ``RESCUED`` counter at 0x020 and the ``REVISION`` field in ``STATUS`` bits
-11:8 (interface, section Registers). Software reads ``RESCUED`` to see how many codewords per
-link only pass two decoded, which is the canceller's worth in the field.
+The ``RESCUED`` counter at 0x020 and the ``REVISION`` field in ``STATUS`` bits 11:8 (interface,
+section Registers) let software see how many codewords per link only pass two decoded, which is
+the canceller's worth in the field. They are part of the RTL, and the block's flow builds them
+with the rest of the layout.
 
-We made the change as a functional ECO on release 1.1's finished database rather than as a new
-RTL build. Release 1.1 is signed off, and a new build would move every cell, every clock leaf and
-every scan chain for 33 registers, so its timing, power, scan and hand-off views would all have
-to be closed again from the start. The ECO keeps release 1.1's placement, clock tree and
-routing, and only what it adds is new.
-
-``rtl/``, ``tb/`` and the flow's scripts stay as release 1.1's, and ``make final`` still builds
-release 1.1's database. The RTL change is ``eco/rtl.patch`` and the testbench change
-``eco/tb.patch``. Make applies both to copies under ``build/eco1``, synthesizes the patched RTL
-with the block's own synthesis script, and runs the ECO stages on release 1.1's finished
-database (``make eco1``).
+They were first added as a functional ECO on release 1.1's finished database, so that release
+1.1's placement, clock tree and routing could stay. That ECO layout (the release 1.2 candidate)
+was closed and passed a whole sign-off run of its own configuration, but it was never released,
+because the transmit capture's fix for spacings above 256 cycles changes logic all through the
+capture and is built as a new layout. The ECO's patches and stages (``eco/``, ``flow/eco1/``,
+``signoff/openbill_icd_eco1.toml``) stay in the tree outside the build, and run at commit 23cf8ab
+with ``make eco1``. The rest of this section describes them.
 
 How the database is patched
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
