@@ -347,7 +347,7 @@ for side in ("west", "east", "north", "south"):
         place([([name], text_height, centre, side in ("west", "east"))], PIN_GROUPS[group][1])
 
 # Unit names on one of the three largest pieces of each unit, as near its middle as they
-# fit, or else beside it with a leader line
+# fit, or else beside it or farther out in the core with a leader line
 leader_shapes = layer("#303030")
 
 
@@ -397,7 +397,26 @@ for unit, (name, colour) in UNITS.items():
             leader_shapes.insert(db.DPath([end, middle], 0.6 * scale))
             leader_shapes.insert(db.DBox(middle, middle).enlarged(1.2 * scale, 1.2 * scale))
             break
-    if not found:
+    if found:
+        continue
+    # Farther out, anywhere in the core, nearest the largest piece first
+    middle = middles[0]
+    spots = []
+    y = core.bottom
+    while y <= core.top:
+        x = core.left
+        while x <= core.right:
+            spots.append(db.DPoint(x, y))
+            x += pitch
+        y += pitch
+    spots.sort(key=lambda point: point.distance(middle))
+    candidates = [([name], height, spot, False) for height in sizes() for spot in spots]
+    found = place(candidates, room=core, clearance=3 * scale, required=False)
+    if found:
+        end = db.DPoint(min(max(middle.x, found.left), found.right), min(max(middle.y, found.bottom), found.top))
+        leader_shapes.insert(db.DPath([end, middle], 0.6 * scale))
+        leader_shapes.insert(db.DBox(middle, middle).enlarged(1.2 * scale, 1.2 * scale))
+    else:
         sys.exit(f"no place for the label of {unit}")
 
 text_layers = {}
