@@ -43,6 +43,7 @@ export SDC_SHIFT_FILE := $(abspath $(SDC_SHIFT))
 export SDC_HELPER_DIR := /opt/signoff
 export NETLIST := $(abspath $(BUILD)/synth/$(TOP).v)
 
+ROUTED_SHIFT_SUMMARIES := $(addprefix $(REPORTS)/,$(addsuffix _shift.summary.rpt,13_detail_route 13_1_clock_leaves 14_recover_power))
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v .lef .spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
 
 RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILE_LIST) 2>/dev/null)
@@ -56,7 +57,7 @@ synth: $(NETLIST)
 floorplan: $(BUILD)/5_scan_swap.odb
 place: $(BUILD)/7_detail_place.odb $(REPORTS)/placed_timing_func.summary.rpt $(REPORTS)/placed_timing_shift.summary.rpt
 cts: $(BUILD)/11_shift_hold.odb
-route: $(BUILD)/14_recover_power.odb
+route: $(BUILD)/14_recover_power.odb $(ROUTED_SHIFT_SUMMARIES)
 final: $(BUILD)/final.gds $(BUILD)/final.png $(FINAL_VIEWS) $(REPORTS)/final_timing_func.summary.rpt $(REPORTS)/final_timing_shift.summary.rpt
 check_clocks: $(REPORTS)/clocks_func.pass $(REPORTS)/clocks_shift.pass
 
@@ -106,6 +107,27 @@ $(eval $(call layout_stage,12_global_route,flow/global_route.tcl,$(BUILD)/11_shi
 $(eval $(call layout_stage,13_detail_route,flow/detail_route.tcl,$(BUILD)/12_global_route.odb $(SDC_FUNC) $(LATE_COMMON)))
 $(eval $(call layout_stage,13_1_clock_leaves,flow/clock_leaves.tcl,$(BUILD)/13_detail_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_COMMON)))
 $(eval $(call layout_stage,14_recover_power,flow/recover_power.tcl,$(BUILD)/13_1_clock_leaves.odb $(SDC_FUNC) $(LATE_COMMON)))
+
+# Shift timing of the routed stages
+# The routed stages time the functional constraints, and the clock-leaf stage shift hold at FF
+# alone. Each stage's database is timed again in shift in a session of its own, on the
+# parasitics that the stage extracted, both corners loaded, as the final timing does.
+# $(1) stage, $(2) its parasitics
+define shift_timing
+$(BUILD)/$(2): $(BUILD)/$(1).odb
+	@test -s $$@
+
+$(BUILD)/sums/$(1)_shift.sum: flow/routed_shift_timing.tcl $(LAYOUT_COMMON) $(LATE_COMMON) tools/tools.mk \
+  $(BUILD)/$(1).odb $(BUILD)/$(2) $(SDC_SHIFT) FORCE
+	$$(call content_sum,$(LAYOUT_VERSION) threads $(LAYOUT_THREADS))
+
+$(REPORTS)/$(1)_shift.summary.rpt: $(BUILD)/sums/$(1)_shift.sum
+	export TIMING_STAGE=$(1) TIMING_SPEF=$(abspath $(BUILD)/$(2)); $$(call layout,flow/routed_shift_timing.tcl,$(LOGS)/$(1)_shift.log)
+endef
+
+$(eval $(call shift_timing,13_detail_route,13_detail_route.spef))
+$(eval $(call shift_timing,13_1_clock_leaves,13_1_clock_leaves_extracted.spef))
+$(eval $(call shift_timing,14_recover_power,14_recover_power_extracted.spef))
 
 # Finished layout
 # Fill and the hand-off views from the routed database. The GDS is the DEF streamed by
