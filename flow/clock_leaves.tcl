@@ -134,13 +134,18 @@ proc format_spread {spread} {
 # mode, which the repair stages left at or above their own margins. Insertion and skew keep
 # 10 ps under the specification's 380 and 60 ps at both corners, for the typical corner that
 # this step does not load and for sign-off's own extraction.
+# No stage after the shift hold repair mends shift hold, so its floor is never below zero, and
+# the stage stops where routing has already taken it negative rather than pass that layout on.
 set setup_margin 10.0
 set insertion_bound 370.0
 set skew_bound 50.0
 set hold_floor(fast) [expr {[worst_slack -min -scene fast] - 0.001}]
-set hold_floor(fast_shift) [expr {[worst_slack -min -scene fast_shift] - 0.001}]
+set hold_floor(fast_shift) [expr {max([worst_slack -min -scene fast_shift] - 0.001, 0.0)}]
 if {[worst_slack -max -scene slow] < $setup_margin} {
   error "setup slack [worst_slack -max -scene slow] ps at SS starts under the margin"
+}
+if {[worst_slack -min -scene fast_shift] < 0.0} {
+  error [format "shift hold slack %.2f ps at FF starts negative" [worst_slack -min -scene fast_shift]]
 }
 
 measure_sinks [array names sink_clock]
@@ -291,7 +296,7 @@ if {[worst_slack -max -scene slow] < $setup_margin} {
 }
 foreach scene {fast fast_shift} {
   if {[worst_slack -min -scene $scene] < $hold_floor($scene)} {
-    lappend problems [format "hold %.2f ps in %s under its start" [worst_slack -min -scene $scene] $scene]
+    lappend problems [format "hold %.2f ps in %s under its floor of %.2f ps" [worst_slack -min -scene $scene] $scene $hold_floor($scene)]
   }
 }
 if {![within_spread]} {
