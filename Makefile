@@ -352,17 +352,43 @@ clean_flow:
 ci:
 	bash scripts/ci.sh
 
-# Routed results: router markers, antennas and slack, unless listed as open
-.PHONY: check_flow_results check_flow_results_bad
+# Routed results: router markers, antennas and slack in both modes, unless listed as open
+.PHONY: check_flow_results check_flow_results_bad check_flow_results_shift_bad
 check_flow_results:
-	python3 scripts/check_flow_results.py
+	python3 scripts/check_flow_results.py $(REPORTS)
 
 # $(call expect_failure,COMMAND,CHECK): passes only when COMMAND fails on its bad case
 expect_failure = if $(1); then echo "$(2) passed a bad case"; exit 1; else echo "$(2) failed on the bad case, as it must"; fi
 
-# The check must fail on a routed summary with three router markers
+# Bad cases of the routed results
+# Each is a copy of a clean set of routed summaries with one edit, and the check must fail on
+# it with the message given. $(call flow_results_case,NAME,EDIT,MESSAGE)
+FLOW_RESULTS_CASES := build/cases/flow_results
+define flow_results_case
+	@rm -rf $(FLOW_RESULTS_CASES)/$(1) && mkdir -p $(FLOW_RESULTS_CASES)/$(1)
+	@cp tests/cases/routed_summaries/*.summary.rpt $(FLOW_RESULTS_CASES)/$(1)/
+	@cd $(FLOW_RESULTS_CASES)/$(1) && $(2)
+	@if python3 scripts/check_flow_results.py $(FLOW_RESULTS_CASES)/$(1) > $(FLOW_RESULTS_CASES)/$(1).out 2>&1; then \
+	  cat $(FLOW_RESULTS_CASES)/$(1).out; echo "check_flow_results passed the $(1) case"; exit 1; \
+	elif grep -q '$(3)' $(FLOW_RESULTS_CASES)/$(1).out; then \
+	  cat $(FLOW_RESULTS_CASES)/$(1).out; echo "check_flow_results failed on the $(1) case, as it must"; \
+	else \
+	  cat $(FLOW_RESULTS_CASES)/$(1).out; echo "check_flow_results failed on the $(1) case for another reason"; exit 1; \
+	fi
+endef
+
+# The check must pass the clean set, then fail on a routed summary with three router markers
 check_flow_results_bad:
-	@$(call expect_failure,python3 scripts/check_flow_results.py tests/cases/routed_with_markers.rpt,check_flow_results)
+	python3 scripts/check_flow_results.py tests/cases/routed_summaries
+	$(call flow_results_case,router_markers,cp $(abspath tests/cases/routed_with_markers.rpt) 13_detail_route.summary.rpt,^FAIL  flow_router_markers)
+
+# In scan shift the check must fail on negative hold after detailed routing, on negative setup
+# after the leakage recovery, on a missing summary and on one with a value that is no number
+check_flow_results_shift_bad:
+	$(call flow_results_case,shift_hold_negative,sed -i 's/^fast_hold_wns_ps .*/fast_hold_wns_ps -2.6/' 13_detail_route_shift.summary.rpt,^FAIL  flow_shift_hold)
+	$(call flow_results_case,shift_setup_negative,sed -i 's/^slow_setup_wns_ps .*/slow_setup_wns_ps -15.0/' 14_recover_power_shift.summary.rpt,^FAIL  flow_shift_setup)
+	$(call flow_results_case,shift_summary_missing,rm 13_1_clock_leaves_shift.summary.rpt,13_1_clock_leaves_shift.summary.rpt is missing)
+	$(call flow_results_case,shift_summary_unreadable,sed -i 's/^fast_hold_wns_ps .*/fast_hold_wns_ps nan/' 14_recover_power_shift.summary.rpt,cannot read the line .fast_hold_wns_ps nan.)
 
 # Release 1.1's own targets: routed cells, idle ratio and full-load power at SS
 # An ECO names its start's routed DEF in RELEASE_START and is held to its own targets,

@@ -63,6 +63,7 @@ step resets-netlist make check_resets_netlist
 step resets-netlist-bad make check_resets_netlist_bad
 step flow-results make check_flow_results
 step flow-results-bad make check_flow_results_bad
+step flow-results-shift-bad make check_flow_results_shift_bad
 step feed-points make check_feed_points
 step feed-points-bad make check_feed_points_bad
 step slvt make check_slvt
