@@ -390,6 +390,27 @@ check_flow_results_shift_bad:
 	$(call flow_results_case,shift_summary_missing,rm 13_1_clock_leaves_shift.summary.rpt,13_1_clock_leaves_shift.summary.rpt is missing)
 	$(call flow_results_case,shift_summary_unreadable,sed -i 's/^fast_hold_wns_ps .*/fast_hold_wns_ps nan/' 14_recover_power_shift.summary.rpt,cannot read the line .fast_hold_wns_ps nan.)
 
+# The clock-leaf stage must stop on a routed layout whose shift hold starts negative: the
+# case reads the shift constraints with 100 ps of hold uncertainty in place of 8, in a folder
+# of its own, and the stage must end with its own message before it writes anything there
+CLOCK_LEAVES_CASE := build/cases/clock_leaves_shift_hold
+.PHONY: check_clock_leaves_bad
+check_clock_leaves_bad: $(BUILD)/13_detail_route.odb
+	@rm -rf $(CLOCK_LEAVES_CASE) && mkdir -p $(CLOCK_LEAVES_CASE)
+	ln -s $(abspath $<) $(CLOCK_LEAVES_CASE)/13_detail_route.odb
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 100 /' $(SDC_SHIFT) > $(CLOCK_LEAVES_CASE)/shift.sdc
+	@grep -q '^set_clock_uncertainty -hold 100 ' $(CLOCK_LEAVES_CASE)/shift.sdc
+	@export BUILD_DIR=$(abspath $(CLOCK_LEAVES_CASE)) REPORT_DIR=$(abspath $(CLOCK_LEAVES_CASE)) \
+	  SDC_SHIFT_FILE=$(abspath $(CLOCK_LEAVES_CASE)/shift.sdc); \
+	if $(call layout_status,flow/clock_leaves.tcl,$(LOGS)/check_clock_leaves_bad.log); then \
+	  echo "the clock-leaf stage passed a layout whose shift hold starts negative"; exit 1; \
+	elif grep 'shift hold slack .* ps at FF starts negative' $(LOGS)/check_clock_leaves_bad.log.out \
+	  && test ! -e $(CLOCK_LEAVES_CASE)/13_1_clock_leaves.odb; then \
+	  echo "the clock-leaf stage stopped on the bad case, as it must"; \
+	else \
+	  tail -n 20 $(LOGS)/check_clock_leaves_bad.log.out; echo "the clock-leaf stage failed on the bad case for another reason"; exit 1; \
+	fi
+
 # Release 1.1's own targets: routed cells, idle ratio and full-load power at SS
 # An ECO names its start's routed DEF in RELEASE_START and is held to its own targets,
 # with the cells that it added in place of the routed cells.

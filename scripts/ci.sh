@@ -64,6 +64,7 @@ step resets-netlist-bad make check_resets_netlist_bad
 step flow-results make check_flow_results
 step flow-results-bad make check_flow_results_bad
 step flow-results-shift-bad make check_flow_results_shift_bad
+step clock-leaves-bad make check_clock_leaves_bad
 step feed-points make check_feed_points
 step feed-points-bad make check_feed_points_bad
 step slvt make check_slvt
