@@ -43,6 +43,7 @@ export SDC_SHIFT_FILE := $(abspath $(SDC_SHIFT))
 export SDC_HELPER_DIR := /opt/signoff
 export NETLIST := $(abspath $(BUILD)/synth/$(TOP).v)
 
+ROUTED_SHIFT_SUMMARIES := $(addprefix $(REPORTS)/,$(addsuffix _shift.summary.rpt,13_detail_route 13_1_clock_leaves 14_recover_power))
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v .lef .spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
 
 RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILE_LIST) 2>/dev/null)
@@ -56,7 +57,7 @@ synth: $(NETLIST)
 floorplan: $(BUILD)/5_scan_swap.odb
 place: $(BUILD)/7_detail_place.odb $(REPORTS)/placed_timing_func.summary.rpt $(REPORTS)/placed_timing_shift.summary.rpt
 cts: $(BUILD)/11_shift_hold.odb
-route: $(BUILD)/14_recover_power.odb
+route: $(BUILD)/14_recover_power.odb $(ROUTED_SHIFT_SUMMARIES)
 final: $(BUILD)/final.gds $(BUILD)/final.png $(FINAL_VIEWS) $(REPORTS)/final_timing_func.summary.rpt $(REPORTS)/final_timing_shift.summary.rpt
 check_clocks: $(REPORTS)/clocks_func.pass $(REPORTS)/clocks_shift.pass
 
@@ -106,6 +107,27 @@ $(eval $(call layout_stage,12_global_route,flow/global_route.tcl,$(BUILD)/11_shi
 $(eval $(call layout_stage,13_detail_route,flow/detail_route.tcl,$(BUILD)/12_global_route.odb $(SDC_FUNC) $(LATE_COMMON)))
 $(eval $(call layout_stage,13_1_clock_leaves,flow/clock_leaves.tcl,$(BUILD)/13_detail_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_COMMON)))
 $(eval $(call layout_stage,14_recover_power,flow/recover_power.tcl,$(BUILD)/13_1_clock_leaves.odb $(SDC_FUNC) $(LATE_COMMON)))
+
+# Shift timing of the routed stages
+# The routed stages time the functional constraints, and the clock-leaf stage shift hold at FF
+# alone. Each stage's database is timed again in shift in a session of its own, on the
+# parasitics that the stage extracted, both corners loaded, as the final timing does.
+# $(1) stage, $(2) its parasitics
+define shift_timing
+$(BUILD)/$(2): $(BUILD)/$(1).odb
+	@test -s $$@
+
+$(BUILD)/sums/$(1)_shift.sum: flow/routed_shift_timing.tcl $(LAYOUT_COMMON) $(LATE_COMMON) tools/tools.mk \
+  $(BUILD)/$(1).odb $(BUILD)/$(2) $(SDC_SHIFT) FORCE
+	$$(call content_sum,$(LAYOUT_VERSION) threads $(LAYOUT_THREADS))
+
+$(REPORTS)/$(1)_shift.summary.rpt: $(BUILD)/sums/$(1)_shift.sum
+	export TIMING_STAGE=$(1) TIMING_SPEF=$(abspath $(BUILD)/$(2)); $$(call layout,flow/routed_shift_timing.tcl,$(LOGS)/$(1)_shift.log)
+endef
+
+$(eval $(call shift_timing,13_detail_route,13_detail_route.spef))
+$(eval $(call shift_timing,13_1_clock_leaves,13_1_clock_leaves_extracted.spef))
+$(eval $(call shift_timing,14_recover_power,14_recover_power_extracted.spef))
 
 # Finished layout
 # Fill and the hand-off views from the routed database. The GDS is the DEF streamed by
@@ -330,17 +352,64 @@ clean_flow:
 ci:
 	bash scripts/ci.sh
 
-# Routed results: router markers, antennas and slack, unless listed as open
-.PHONY: check_flow_results check_flow_results_bad
+# Routed results: router markers, antennas and slack in both modes, unless listed as open
+.PHONY: check_flow_results check_flow_results_bad check_flow_results_shift_bad
 check_flow_results:
-	python3 scripts/check_flow_results.py
+	python3 scripts/check_flow_results.py $(REPORTS)
 
 # $(call expect_failure,COMMAND,CHECK): passes only when COMMAND fails on its bad case
 expect_failure = if $(1); then echo "$(2) passed a bad case"; exit 1; else echo "$(2) failed on the bad case, as it must"; fi
 
-# The check must fail on a routed summary with three router markers
+# Bad cases of the routed results
+# Each is a copy of a clean set of routed summaries with one edit, and the check must fail on
+# it with the message given. $(call flow_results_case,NAME,EDIT,MESSAGE)
+FLOW_RESULTS_CASES := build/cases/flow_results
+define flow_results_case
+	@rm -rf $(FLOW_RESULTS_CASES)/$(1) && mkdir -p $(FLOW_RESULTS_CASES)/$(1)
+	@cp tests/cases/routed_summaries/*.summary.rpt $(FLOW_RESULTS_CASES)/$(1)/
+	@cd $(FLOW_RESULTS_CASES)/$(1) && $(2)
+	@if python3 scripts/check_flow_results.py $(FLOW_RESULTS_CASES)/$(1) > $(FLOW_RESULTS_CASES)/$(1).out 2>&1; then \
+	  cat $(FLOW_RESULTS_CASES)/$(1).out; echo "check_flow_results passed the $(1) case"; exit 1; \
+	elif grep -q '$(3)' $(FLOW_RESULTS_CASES)/$(1).out; then \
+	  cat $(FLOW_RESULTS_CASES)/$(1).out; echo "check_flow_results failed on the $(1) case, as it must"; \
+	else \
+	  cat $(FLOW_RESULTS_CASES)/$(1).out; echo "check_flow_results failed on the $(1) case for another reason"; exit 1; \
+	fi
+endef
+
+# The check must pass the clean set, then fail on a routed summary with three router markers
 check_flow_results_bad:
-	@$(call expect_failure,python3 scripts/check_flow_results.py tests/cases/routed_with_markers.rpt,check_flow_results)
+	python3 scripts/check_flow_results.py tests/cases/routed_summaries
+	$(call flow_results_case,router_markers,cp $(abspath tests/cases/routed_with_markers.rpt) 13_detail_route.summary.rpt,^FAIL  flow_router_markers)
+
+# In scan shift the check must fail on negative hold after detailed routing, on negative setup
+# after the leakage recovery, on a missing summary and on one with a value that is no number
+check_flow_results_shift_bad:
+	$(call flow_results_case,shift_hold_negative,sed -i 's/^fast_hold_wns_ps .*/fast_hold_wns_ps -2.6/' 13_detail_route_shift.summary.rpt,^FAIL  flow_shift_hold)
+	$(call flow_results_case,shift_setup_negative,sed -i 's/^slow_setup_wns_ps .*/slow_setup_wns_ps -15.0/' 14_recover_power_shift.summary.rpt,^FAIL  flow_shift_setup)
+	$(call flow_results_case,shift_summary_missing,rm 13_1_clock_leaves_shift.summary.rpt,13_1_clock_leaves_shift.summary.rpt is missing)
+	$(call flow_results_case,shift_summary_unreadable,sed -i 's/^fast_hold_wns_ps .*/fast_hold_wns_ps nan/' 14_recover_power_shift.summary.rpt,cannot read the line .fast_hold_wns_ps nan.)
+
+# The clock-leaf stage must stop on a routed layout whose shift hold starts negative: the
+# case reads the shift constraints with 100 ps of hold uncertainty in place of 8, in a folder
+# of its own, and the stage must end with its own message before it writes anything there
+CLOCK_LEAVES_CASE := build/cases/clock_leaves_shift_hold
+.PHONY: check_clock_leaves_bad
+check_clock_leaves_bad: $(BUILD)/13_detail_route.odb
+	@rm -rf $(CLOCK_LEAVES_CASE) && mkdir -p $(CLOCK_LEAVES_CASE)
+	ln -s $(abspath $<) $(CLOCK_LEAVES_CASE)/13_detail_route.odb
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 100 /' $(SDC_SHIFT) > $(CLOCK_LEAVES_CASE)/shift.sdc
+	@grep -q '^set_clock_uncertainty -hold 100 ' $(CLOCK_LEAVES_CASE)/shift.sdc
+	@export BUILD_DIR=$(abspath $(CLOCK_LEAVES_CASE)) REPORT_DIR=$(abspath $(CLOCK_LEAVES_CASE)) \
+	  SDC_SHIFT_FILE=$(abspath $(CLOCK_LEAVES_CASE)/shift.sdc); \
+	if $(call layout_status,flow/clock_leaves.tcl,$(LOGS)/check_clock_leaves_bad.log); then \
+	  echo "the clock-leaf stage passed a layout whose shift hold starts negative"; exit 1; \
+	elif grep 'shift hold slack .* ps at FF starts negative' $(LOGS)/check_clock_leaves_bad.log.out \
+	  && test ! -e $(CLOCK_LEAVES_CASE)/13_1_clock_leaves.odb; then \
+	  echo "the clock-leaf stage stopped on the bad case, as it must"; \
+	else \
+	  tail -n 20 $(LOGS)/check_clock_leaves_bad.log.out; echo "the clock-leaf stage failed on the bad case for another reason"; exit 1; \
+	fi
 
 # Release 1.1's own targets: routed cells, idle ratio and full-load power at SS
 # An ECO names its start's routed DEF in RELEASE_START and is held to its own targets,
