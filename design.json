@@ -84,7 +84,8 @@
       "+test=axi +seed=8",
       "+test=framing +seed=9",
       "+test=first +seed=10",
-      "+test=saturation +seed=12"
+      "+test=saturation +seed=12",
+      "+test=spacing +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
