@@ -22,6 +22,7 @@ runs=(
   "+test=framing +seed=9"
   "+test=first +seed=10"
   "+test=saturation +seed=12"
+  "+test=spacing +seed=13"
 )
 
 # Runs named on the command line, by test name
