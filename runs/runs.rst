@@ -119,6 +119,8 @@ Records:
 - ``mutant_survivors_1_1.rst``: release 1.1's six surviving mutants argued on its RTL, and the
   canceller bench's cases that kill two of them, the reset bench, which kills a third, and the
   decoder bench's store check, which kills two more
+- ``throughput_bench.rst``: the bench's spacing run, codewords at spacings just above the full
+  rate, its failure on the canceller that fell behind and its pass on the mend
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the
