@@ -89,34 +89,36 @@ cycle of spread and at most 565 cycles.
 Run times
 ---------
 
-Verilator, ``tools/run_bench.sh verilator`` on 07179dd and on f497b51, with the patched bench,
-on a machine shared with other runs:
+Verilator, ``tools/run_bench.sh verilator`` with the bench of 75803b8, on 07179dd's RTL and on
+the merge f497b51, on a machine shared with other runs:
 
 =========================  ========  ========
 Run                        07179dd   f497b51
 =========================  ========  ========
-test=workload,seed=1       1.29 s    1.42 s
-test=latency,seed=2        0.27 s    0.25 s
-test=partial,seed=3        0.67 s    0.46 s
-test=idle,seed=4           0.14 s    0.11 s
-test=pattern,seed=5        0.50 s    0.41 s
-test=resets,seed=6         0.50 s    0.61 s
-test=resets,seed=7         0.58 s    0.59 s
-test=axi,seed=8            0.68 s    0.72 s
-test=framing,seed=9        0.29 s    0.26 s
-test=first,seed=10         0.30 s    0.25 s
-test=saturation,seed=12    0.48 s    0.45 s
-test=spacing,seed=13       0.09 s    14.34 s
-total                      5.80 s    19.87 s
+test=workload,seed=1       1.23 s    1.31 s
+test=latency,seed=2        0.25 s    0.23 s
+test=partial,seed=3        0.62 s    0.54 s
+test=idle,seed=4           0.15 s    0.14 s
+test=pattern,seed=5        0.40 s    0.38 s
+test=resets,seed=6         0.40 s    0.41 s
+test=resets,seed=7         0.48 s    0.42 s
+test=axi,seed=8            0.49 s    0.46 s
+test=framing,seed=9        0.19 s    0.21 s
+test=first,seed=10         0.17 s    0.17 s
+test=saturation,seed=12    0.31 s    0.40 s
+test=spacing,seed=13       0.07 s    10.60 s
+total                      4.76 s    15.28 s
 =========================  ========  ========
 
 On 07179dd the spacing run fails at its first stream and every other run passes. On f497b51
-every run passes. The spacing run took 16.1 s in each of two repeats of its binary, so the
-twelve runs take 20 to 22 s against sign-off's 40 s, and the spacing run is about three
-quarters of that. It simulates 443,853 cycles, most of them in the 64 constant-spacing streams.
-Building the bench takes about 11 minutes. In the simulator (four-state, four threads) all
-twelve runs and the four-state ``xcheck`` and random-start runs pass on f497b51, the spacing
-run in about 7 s with its compile.
+every run passes. The spacing run simulates 443,853 cycles, most of them in the 64
+constant-spacing streams, and took 10.6 to 16.1 s over six runs of its binary as the machine's
+load changed, so the twelve runs take 15 to 21 s against sign-off's 40 s, and the spacing run is
+about two thirds of that. Sign-off's design and bench checks (``--only design,bench``) on 75803b8
+passed all twelve runs in 93 s with their build, and their logs give 12.5 s for the spacing run
+and 17.7 s for the twelve. Building the bench takes about 10 minutes with the bench script. In the
+simulator (four-state, four threads) all twelve runs and the four-state ``xcheck`` and
+random-start runs pass on f497b51, the spacing run in about 7 s with its compile.
 
 Not run
 -------
