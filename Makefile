@@ -521,6 +521,26 @@ check_xstate_bad: tests/cases/xstate_unreset_pcs_valid.py $(BENCH_TB_LIST)
 	  cat $(XSTATE_CASES)/bench.out; echo "check_xstate failed on the bad case for another reason"; exit 1; \
 	fi
 
+# The spacing run must fail on the transmit capture with one reader, whose window runs on only
+# at 256-cycle spacing: a stream's latency climbs past the run's allowance
+SPACING_CASE ?= build/cases/spacing
+
+.PHONY: check_spacing_bad
+check_spacing_bad: tests/cases/tx_capture_one_reader.patch $(BENCH_TB_LIST)
+	rm -rf $(SPACING_CASE) && mkdir -p $(SPACING_CASE)
+	cp -r rtl $(SPACING_CASE)/rtl
+	patch -s -d $(SPACING_CASE) -p1 < tests/cases/tx_capture_one_reader.patch
+	sed 's|^rtl/|$(SPACING_CASE)/rtl/|' rtl/files.f > $(SPACING_CASE)/rtl/files.f
+	@if BENCH_RTL_LIST=$(SPACING_CASE)/rtl/files.f BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(SPACING_CASE)/bench \
+	  tools/run_bench.sh poppy spacing > $(SPACING_CASE)/bench.out 2>&1; then \
+	  cat $(SPACING_CASE)/bench.out; echo "the spacing run passed the capture with one reader"; exit 1; \
+	elif grep -h '^BENCH FAIL: .*latency .* more than 40 apart' $(SPACING_CASE)/bench/poppy_*.log; then \
+	  echo "the spacing run failed on the capture with one reader, as it must"; \
+	else \
+	  cat $(SPACING_CASE)/bench.out; tail -n 5 $(SPACING_CASE)/bench/poppy_*.log; \
+	  echo "the spacing run failed on the capture with one reader for another reason"; exit 1; \
+	fi
+
 # The register-file models must stop a run that reads and writes one address in one cycle once
 # their ports have been idle, and pass reads and writes at different addresses or in different
 # cycles, and one address at both ports before that, as at power-up
