@@ -396,19 +396,26 @@ module icd_canceller_tb;
   end
 
   // Prefetch in the launch cycle
-  // The pass scheduler may send a later codeword's prefetch in the cycle that a run launches
-  // from an idle window. The run then waits five cycles for its first tap, and its window must
-  // stay where it is while the target moves on.
+  // The pass scheduler may send a later codeword's prefetch in the cycle that a run launches.
+  // Only the target moves, and the run's window must stay where it is until the run reader
+  // takes it. From an idle window that is the next cycle, but behind a run that still streams
+  // it waits for that run's last tap, so both cases are driven.
   int launch_prefetches;
+  int launch_prefetches_streaming;
 
   initial begin
     launch_prefetches = 0;
+    launch_prefetches_streaming = 0;
     forever begin
       @(negedge clk);
-      if (!rst && u_canceller.launch && !u_tx.streaming && !prefetch_request && $urandom_range(0, 1) == 0) begin
+      if (!rst && u_canceller.launch && !prefetch_request && $urandom_range(0, 1) == 0) begin
         prefetch_request = 1'b1;
         prefetch_time = 12'(runs[tap_run_next].start_abs + 320);
-        launch_prefetches++;
+        if (u_tx.streaming) begin
+          launch_prefetches_streaming++;
+        end else begin
+          launch_prefetches++;
+        end
         @(negedge clk);
         prefetch_request = 1'b0;
       end
@@ -681,14 +688,19 @@ module icd_canceller_tb;
     $display("runs %0d, columns checked %0d, commits %0d (%0d while idle, worst %0d cycles)",
              finished, checked_columns, commits, idle_commits, idle_commit_worst);
     $display("back to back: done to done %0d to %0d cycles", period_min, period_max);
-    $display("prefetch in the launch cycle: %0d runs", launch_prefetches);
+    $display("prefetch in the launch cycle: %0d runs from an idle window, %0d behind a streaming run",
+             launch_prefetches, launch_prefetches_streaming);
     for (int kind = 0; kind < 3; kind++) begin
       $display("%s: %0d runs, start to first write-back %0d to %0d cycles, start to done %0d to %0d cycles",
                kind == 0 ? "cold window" : (kind == 1 ? "prefetched window" : "back to back"),
                count_kind[kind], first_min[kind], first_max[kind], done_min[kind], done_max[kind]);
     end
     if (launch_prefetches == 0) begin
-      $display("ERROR: no run met a prefetch in its launch cycle");
+      $display("ERROR: no run met a prefetch in its launch cycle from an idle window");
+      errors++;
+    end
+    if (launch_prefetches_streaming == 0) begin
+      $display("ERROR: no run met a prefetch in its launch cycle behind a streaming run");
       errors++;
     end
     if (errors == 0 && finished == run_count && checked_columns == 32 * run_count) begin
