@@ -362,7 +362,7 @@ module openbill_icd_smoke_tb #(
     check_write(12'h174, 32'h0, 4'b1111, 2'b00);
     check_write(12'h00C, 32'h1, 4'b0001, 2'b00);
     repeat (8) @(posedge axi_clk);
-    check_read(12'h008, 32'h4, 2'b00);
+    check_read(12'h008, 32'h104, 2'b00);
     check_write(12'h300, 32'h1, 4'b1111, 2'b10);
 
     // One codeword alone, pass two
