@@ -232,11 +232,15 @@ stand:
 - Release 1.0 was rebuilt from 18cadf6 in a fresh clone. Its slack, cells, area, thresholds,
   clock figures and layout picture equal release 1.0's records (``runs/release_1_0_rebuild.rst``).
 
-Release 1.2 (ECO 1), not yet signed off
----------------------------------------
+Release 1.2 candidate (ECO 1), not released
+-------------------------------------------
 
 Release 1.2 adds the ``RESCUED`` counter at 0x020 and ``STATUS.REVISION`` (interface, section
-Registers) by a functional ECO on release 1.1's finished database (the plan's section ECO 1).
+Registers) by a functional ECO on release 1.1's finished database (the plan's section on the
+RESCUED counter and ECO 1). The candidate was never released: release 1.3 builds the same
+function from the RTL in a new layout, together with the transmit capture's fix, and the ECO's
+patches and stages stay in the tree outside the build. They run at commit 23cf8ab, where the
+targets named below exist.
 ``rtl/``, ``tb/`` and the block's flow scripts are release 1.1's, and ``make final`` at the
 candidate rebuilt release 1.1's final DEF, GDS and picture byte for byte. ``eco/rtl.patch`` and
 ``eco/tb.patch`` are applied to copies under ``build/eco1``; ``make eco1`` synthesizes the
@@ -316,9 +320,8 @@ What was run for release 1.2
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-- Release 1.2 is not signed off until ``make signoff`` passes from a clean checkout of its
-  commit with SIGNOFF PASS on both configurations and every own check, and ``--record`` and
-  ``--release`` pass on that build.
+- The candidate was not signed off: ``make signoff`` from a clean checkout and ``--release`` did
+  not run on it, and release 1.3 replaced it.
 - The equivalence bad case of the ECO (the revision's read term left out) is decided at eight
   threads and not at four, so ``make eco1_checks_bad`` fails on it at the default thread count.
 - ``REVISION`` reads 1 under ``CORE_RESET`` too. The plan had the revision bits selected with
@@ -327,14 +330,105 @@ Open in release 1.2
 - The plan put the counter by the PCS port registers in the east. Release 1.1's placer had put
   the four counters by the AXI registers that read them, and the ECO puts the new one beside them,
   so its read nets are short and its clock leaves are twins of the FRAMING counter's.
-- Found while the patched bench was written, and not yet looked into: with codewords that all
-  need pass two and one to three idle cycles between them, release 1.1's RTL reads and writes a
-  channel LLR store at one address in one cycle, and the bench's memory model stops the run. We
-  ran this once more on release 1.1's RTL with the workload changed by one line (``plan_idle(1 +
-  i % 3)`` after each codeword, in a copy of the bench that is not committed): it stops at
-  7,559 ns on ``u_llr_store_0``, address 2. In the bench writer's trial runs with markers 257 to
-  259 cycles apart, the codewords came out 264 to 272 cycles apart, so latency grew by about 7
-  cycles a codeword and passed the 580 of the specification at the 11th of 16. The committed
-  workload sends codewords exactly back to back, which passes. This is the first review's case 1
-  failing at a rate below the sustained one, in release 1.1's design, not the ECO's.
 - The limits of releases 1.0 and 1.1 still hold, and release 1.1's routed cell count stays open.
+
+Release 1.3
+-----------
+
+Release 1.3 is the commit whose message begins with "Release 1.3". It mends a throughput fault of release 1.1 and builds the
+``RESCUED`` counter and ``STATUS.REVISION`` of the release 1.2 candidate from the RTL, in a new
+layout on release 1.1's outline, pin sides, macro placement, grid and flow.
+
+- The transmit capture has a second reader of the transmit history (units, section
+  ``icd_tx_capture``; the plan, sections Memories and Timeline and budgets). Release 1.1's
+  canceller launched a run with no gap only when its start time was exactly 256 cycles after the
+  previous run's, so at spacings from 257 to about 302 cycles, and at the full rate with
+  occasional idle cycles, its backlog grew by 7 to 13 cycles a codeword until the arrival unit
+  wrote a channel LLR slot that a late pass-one load was still reading. Now the seek reader
+  prepares the next run's window while a run streams, and the next run follows with no gap at
+  any spacing. The interface gives a latency bound under load of 836 cycles.
+- The bench that the block is judged by is the locked bench with two patches (``bench/``): the
+  ``RESCUED`` checks of the candidate and the spacing run (``+test=spacing``), which sends
+  codewords that all need pass two with one to three idle cycles between them, at every spacing
+  from 257 to 320 cycles, and at the full rate with an idle cycle after every fourth, and fails
+  if a stream's latency climbs (``runs/throughput_bench.rst``). It fails on release 1.1's
+  capture (``make check_spacing_bad``) and passes on release 1.3's, in both simulators.
+- The flow times scan shift at every routed stage, and ``make check_flow_results`` fails on
+  negative shift slack that ``signoff/pending`` does not list. The clock-leaf stage keeps its
+  starting shift hold as its floor but never below zero, and stops on a layout whose shift hold
+  starts negative (``runs/routed_shift_slack.rst``).
+- The interface states eight outcomes that a reader had to guess before (late pairs before a
+  disabled marker, the latency bound under load, ready on a busy AXI channel, when a codeword
+  takes ``CTRL.PASS2_EN``, the start of SLVERR under core reset, pairs before ``E0 + 2``, the
+  first handshake after an AXI reset, and a write caught by ``axi_rst_n``), and the design review
+  names runs that exist for each case.
+
+What was run for release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The spacing run fails on release 1.1's capture and passes on release 1.3's, in both
+  simulators; the twelve bench runs take about 15 to 21 s together in Verilator
+  (``runs/throughput_bench.rst``). The canceller's unit bench passes at three seeds and kills the
+  mutant that lets the seek reader move under ``echo_hold`` (``runs/unit_benches.rst``).
+- ``make final`` on the working build, then the whole ``signoff run --record`` on it: SIGNOFF
+  PASS, 28 checks passed and 6 not applicable, the block's rows of ``runs/signoff.csv`` written
+  (``runs/release_1_3.rst``).
+- On the same build every own check of ``make signoff`` passed but one: the hand-off views,
+  clocks at every corner, the SLVT share, the power runs and their ratios, the scan shift of all
+  16 chains, both resets at idle on the routed netlist, the four-state run, the memory models,
+  equivalence, the floorplan check and the feed points. ``check_release`` fails on the full-load
+  power (36.576 against 36.566 mW) until ``signoff/pending`` lists it, as it now does.
+- The routed results check in both modes and every bad case of the flow's checks on the same
+  build (``check_flow_results_bad``, ``check_flow_results_shift_bad``, ``check_clock_leaves_bad``),
+  and ``make check_spacing_bad``.
+- The release runs, ``make signoff`` from a clean checkout of the release commit and ``signoff
+  run --release`` on that build, are recorded below once they have run.
+
+Figures of release 1.3 beside release 1.1's. Sign-off figures are from the whole run with
+``--record`` on the build of ``make final`` at 6454c07, and the own figures from the
+project's checks on the same build (``runs/release_1_3.rst``).
+
+=====================================  ==========================  ======================  ======================
+Figure                                 Limit or target             Release 1.1             Release 1.3
+=====================================  ==========================  ======================  ======================
+Setup slack, ``clk`` at SS             0                           +12.4 ps                +2.6 ps
+Hold slack, every corner and mode      0                           +6.1 ps (shift, FF)     +3.8 ps (shift, FF)
+Hold slack, functional at FF           0                           +9.2 ps                 +9.8 ps
+Insertion delay of ``clk`` at SS       380 ps                      322.4 ps                325.1 ps
+Skew of ``clk`` at SS                  60 ps                       28.1 ps                 43.1 ps
+``axi_clk`` insertion and skew at SS   380 and 60 ps               212.0, 5.9 ps           209.5, 5.4 ps
+SLVT share                             32%                         6.7%                    6.4%
+Full load, standard cells at SS        release 1.0's 36.57 mW      36.27 mW                36.58 mW (open)
+Idle, of the full load at SS           12%, release 1.1 10%        8.3%                    9.6%
+Partial load, of the full load at SS   60%                         40.4%                   39.9%
+Static drop at SS                      2% a rail                   1.50%, 1.44%            1.85%, 1.43%
+Throughput                             256 cycles a codeword       255.91                  255.91
+Latency, a codeword alone              580 cycles                  490                     490
+Latency under load, spacing run        836 cycles                  grows without bound     565 at most
+Coverage, lines and branches           90%                         99.8%, 99.4%            99.8%, 99.4%
+Mutants caught, all and control        26 of 30, 14 of 20          28 of 30, 16 of 20      28 of 30, 16 of 20
+Bench runs, gate-level runs            every run                   11, 22 of 22            12, 24 of 24
+Scan chains, flops, lockup latches     16 chains                   16, 25,180, 233         16, 25,496, 175
+Synthesized cells, routed cells        release 1.1: 118,000        106,165, 126,602        107,587, 126,963
+                                       routed
+Standard-cell area, utilization        -                           20,164.0 um2, 60.8%     20,337.9 um2, 61.2%
+=====================================  ==========================  ======================  ======================
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- Release 1.1's own full-load bound is missed: 36.576 mW against release 1.0's 36.566 mW at SS
+  (``signoff/pending``, ``release_full_load``). The capture's second reader adds about 300 flops
+  on the ungated clock. Gating the readers' registers is the lever seen, and it was not tried.
+- Setup and shift hold at sign-off are positive but thinner than release 1.1's (+2.6 and +3.8 ps
+  against +12.4 and +6.1 ps). The worst setup path is the core reset synchronizer to the
+  canceller's working bank at SS, and the worst shift hold ``scan_in[4]`` to a mapper flop at FF.
+- 162 of the 192 pins moved within their groups against release 1.1, on the same edges and
+  layers, so a chip floorplan made from release 1.1's LEF must take release 1.3's.
+- Mutants 4, 24, 96, 99, 100 and 105 survive sign-off's draw (README, section What is open).
+- ``STATUS.REVISION`` reads 1 in release 1.3 as in the candidate, although the layout is another.
+- A write whose valids were sampled high just before ``axi_rst_n`` falls takes effect at the
+  second ``axi_clk`` edge after the fall, with the address and data sampled after it. The
+  interface now says that such a write may still take effect; the window was not narrowed.
+- The routed cell count, 126,963, still misses release 1.1's own target of 118,000.
+- The limits of releases 1.0 and 1.1 still hold.

@@ -60,6 +60,9 @@ ECO 1, two leaves, drive 2    none     detailed route   +5.2      0         +8.8
 ECO 1, threshold step         8e9e8df  GDS              +10.0     0         +8.8       0         0      20,207.8
 sign-off, ECO 1, whole        848b0d3  GDS              +12.6     0         +8.1       -         0      20,207.8
 sign-off, ECO 1, --record     e9ee826  GDS              +12.6     0         +8.1       -         0      20,207.8
+release 1.3, final            ca02a02  GDS              +10.0     0         +10.0      0         0      20,337.9
+sign-off, slack, electrical   5a9aaa4  GDS              +2.6      0         +3.8       -         -      20,337.9
+sign-off, record, working     6454c07  GDS              +2.6      0         +3.8       -         0      20,337.9
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -119,6 +122,10 @@ Records:
 - ``mutant_survivors_1_1.rst``: release 1.1's six surviving mutants argued on its RTL, and the
   canceller bench's cases that kill two of them, the reset bench, which kills a third, and the
   decoder bench's store check, which kills two more
+- ``release_1_3.rst``: the transmit capture's second reader, latency before and after at
+  spacings above 256 cycles, the new layout and its sign-off runs
+- ``routed_shift_slack.rst``: shift timing at the routed stages, the routed results check in
+  both modes, and the clock-leaf stage's shift hold floor
 - ``throughput_bench.rst``: the bench's spacing run, codewords at spacings just above the full
   rate, its failure on the canceller that fell behind and its pass on the mend
 
