@@ -17,7 +17,7 @@ the plan, again with nothing run, gave the cases R1 to R5.
    * - 1. With every codeword failing pass one, pass two of ``k`` ends 514 cycles after its pass one starts, past the 512 of two periods, so each codeword slips a cycle until latency passes 580 and arrival overwrites an unread LLR slot. Reordering the passes needs a two-deep decision buffer and can deadlock.
      - serious
      - Pass-two load starts once the decoder is free and no earlier than 37 cycles before the canceller ends, and reads a column only after its write-back. Pass two of ``k`` runs before pass one of ``k + 2``.
-     - ``+test=workload`` (150 or more back-to-back failing codewords, latency held at its first value, every output against the model, FIGURE cycles_per_codeword), ``+test=pattern`` (fail, converge, converge, repeated 20 times), ``+test=latency`` (FIGURE latency_cycles)
+     - ``+test=workload`` (150 or more back-to-back failing codewords, latency held at its first value, every output against the model, FIGURE cycles_per_codeword), ``+test=pattern`` (fail, converge, converge, repeated 20 times), ``+test=latency`` (FIGURE latency_cycles), ``+test=spacing`` (codewords that all need pass two at every spacing from 257 to 320 cycles, with 1 to 3 idle cycles between them, and at the full rate with an idle cycle after every fourth; latency within 836 cycles and no stream climbing; ``make check_spacing_bad`` fails it on the one-reader transmit capture)
    * - 2. The first pair after idle is lost when the port registers sit behind the arrival gate, and the last pair when the gate closes before the stores are written.
      - serious
      - Port registers and a two-pair holding stage on the ungated clock, gate held open until the last write.
