@@ -9,10 +9,10 @@ fast corners, the routed netlist, the SPEF, and one SDC for each mode (``func`` 
 What the block does at its ports and registers is specified in *openbill-icd interface*. This page
 gives what the chip needs around it.
 
-The figures here come from the layout of release 1.1, that of ``make final`` on commit 74516bb,
-which the release commit 5b8a170 rebuilds, unless a section or table names another run. The
-outline and supply grid are those of release 1.0, and the pins keep its edges and layers (section
-Pins and layers).
+The figures here come from the layout of release 1.3, that of ``make final`` on the layout inputs
+of commit ca02a02, whose routed DEF the release commit b31281e rebuilds byte for byte, unless a
+section or table names another run. The outline and supply grid are those of release 1.0, and the
+pins keep its edges and layers (section Pins and layers).
 
 Pins and layers
 ---------------
@@ -20,28 +20,29 @@ Pins and layers
 The block's own wires stay on M2 to M7, and the LEF blocks M1 to M7 over the whole outline. M8 and
 M9 are free for the chip, which can route and strap over the block. Signal pins sit on the die
 edge, on M4 along the west and east edges and on M5 along the north and south edges. The positions
-below are the pin centres, read from the LEF that ``make handoff`` wrote for release 1.1 at commit
-5b8a170, with the origin at the lower-left corner of the die.
+below are the pin centres, read from the LEF that ``make handoff`` wrote from release 1.3's
+layout, with the origin at the lower-left corner of the die.
 
 =================================================  =====  =====  ===================
 Pins                                               Edge   Layer  Position (um)
 =================================================  =====  =====  ===================
 ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``     north  M5     x = 118.7 to 119.0
 ``s_axi_*``                                        north  M5     x = 37.1 to 113.6
-``fe_valid``, ``fe_cw_start``, ``fe_ffe``          west   M4     y = 66.0 to 67.6
-``tx_valid``, ``tx_symbol``                        west   M4     y = 67.7 to 68.1
+``fe_valid``, ``fe_cw_start``, ``fe_ffe``          west   M4     y = 66.0 to 70.1
+``tx_valid``, ``tx_symbol``                        west   M4     y = 67.6 to 68.0
 ``fe_eq``                                          west   M4     y = 97.4 to 98.8
-``pcs_*``                                          east   M4     y = 41.2 to 45.2
+``pcs_*``                                          east   M4     y = 41.2 to 64.1
 ``scan_en``, ``test_mode``                         south  M5     x = 126.5 to 127.5
 ``scan_in``, ``scan_out``                          south  M5     x = 10.8 to 237.3
 =================================================  =====  =====  ===================
 
-Release 1.1 keeps release 1.0's edges, layers and pin groups, but the pin placer ordered the pins
-within each group afresh for the new netlist. The PCS pins now end at y = 45.2 um rather than
-54.5 um, ``clk`` and ``rst_n`` have changed places (``clk`` is at x = 118.86 um and ``rst_n`` at
-118.96 um), and most data pins stand elsewhere along their edge. Only the scan and test pins are
-where they were. A chip floorplan made from release 1.0's LEF must therefore take the new one
-(``runs/handoff_reading.rst``).
+Release 1.3 keeps release 1.1's edges, layers and pin groups, but the pin placer ordered the pins
+within each group afresh for the new netlist. Of the 192 pins that it places, 162 stand elsewhere
+along their edge than in release 1.1's LEF. The PCS pins now reach y = 64.1 um
+(``pcs_status[0]``), and the front-end pins y = 70.1 um (``fe_valid``) with the transmit pins
+among them. The clock and reset pins have not moved (``clk`` is at x = 118.86 um), nor have the
+scan and test pins, which the pin script places at fixed points. A chip floorplan made from
+release 1.1's LEF must therefore take the new one.
 
 The block must be placed unrotated, with its west edge against the DSP front end. The supply grid
 below needs that orientation too.
@@ -58,8 +59,8 @@ remains comes out of the clock uncertainty of 22 ps for setup and 8 ps for hold,
 cover jitter. Only rising edges clock the block.
 
 Inside the block the insertion delay is at most 380 ps and the skew at most 60 ps on both clocks,
-at every corner and in both modes. At SS release 1.1's layout has 322.4 ps of insertion and 28.1
-ps of skew on ``clk``, and 212.0 ps and 5.9 ps on ``axi_clk`` (``make check_clocks``), where
+at every corner and in both modes. At SS release 1.3's layout has 325.1 ps of insertion and 43.1
+ps of skew on ``clk``, and 209.5 ps and 5.4 ps on ``axi_clk`` (``make check_clocks``), where
 insertion is the latency of the last register to see the edge. In the ``shift`` mode both clocks
 run at 10 ns and are again timed as one source with aligned edges.
 
@@ -122,9 +123,11 @@ The Liberty views hold the block as one cell, ``openbill_icd``, at the slow, typ
 corners, in the functional mode. They were written from the routed block with its functional
 SDC, less the ``set_driving_cell`` line, so every arc starts at the block's pin and the chip's
 own drivers and loads apply. Each port's arcs count against the ``clk`` or ``axi_clk`` pin with
-the block's insertion delay inside them. The figures below are from the views that ``make
-handoff`` wrote for release 1.1 at commit 5b8a170, read back under a small top and beside the
-routed block (``runs/handoff_reading.rst``).
+the block's insertion delay inside them. The insertion delays and pin capacitances below are read
+from the views that ``make handoff`` wrote from release 1.3's layout. The slack figures were read
+back on release 1.1's views at commit 5b8a170, under a small top and beside the routed block
+(``runs/handoff_reading.rst``), and were not repeated for release 1.3. The script that writes the
+views and the constraints that it reads are the same in both releases.
 
 The block is timed with 5% OCV (``set_timing_derate -early 0.95`` and ``-late 1.05`` in its
 SDC). The tool that writes the views puts those derates into the timing checks and leaves them
@@ -147,15 +150,16 @@ A chip that derates by library cell gives the block the same factors as cell del
     set_timing_derate -cell_delay -late 1.05 [get_lib_cells */openbill_icd]
 
 The block must never get a ``-cell_check`` derate, since its checks would then carry the OCV
-twice, and the hold checks would come out optimistic (by 7.2 ps at ``fe_eq[0]`` at the slow
-corner). A chip that runs with another OCV than 5% takes its own factors for the delay arcs. The
-checks keep the block's 5%.
+twice, and the hold checks would come out optimistic (by 7.2 ps at ``fe_eq[0]`` at the slow corner
+of release 1.1's views). A chip that runs with another OCV than 5% takes its own factors for the
+delay arcs. The checks keep the block's 5%.
 
-Read with these derates, the views give the routed block's own slack to within 0.35 ps. Setup
-comes out pessimistic by that much at most, and hold equals the block's to the 0.01 ps of the
-views' tables (fast corner 0.13 ps pessimistic). Without the derates the clock-to-output arcs
-are 12 to 21 ps optimistic in both setup and hold. The table gives the slack of ``pcs_data[0]``
-with an output delay of 0 and 5 fF against the ``clk`` pin, in ps:
+Read with these derates, release 1.1's views gave the routed block's own slack to within 0.35
+ps. Setup came out pessimistic by that much at most, and hold equalled the block's to the 0.01 ps
+of the views' tables (fast corner 0.13 ps pessimistic). Without the derates the clock-to-output
+arcs were 12 to 21 ps optimistic in both setup and hold. The table gives the slack of
+``pcs_data[0]`` on release 1.1's layout and views, with an output delay of 0 and 5 fF against the
+``clk`` pin, in ps:
 
 =======  =====  =============  ===========  ==================
 Corner   Check  Routed block   View alone   View with derates
@@ -177,21 +181,21 @@ clock tree must be balanced against the derated figures, which are the earliest 
 =======  ==================  ==================  ==================  ==================
 Corner   ``clk``, view       ``clk``, derated    ``axi_clk``, view   ``axi_clk``, derated
 =======  ==================  ==================  ==================  ==================
-slow     257.4 to 301.5      244.6 to 316.6      168.3 to 184.1      159.8 to 193.3
-typical  195.2 to 230.3      185.4 to 241.9      131.1 to 143.7      124.6 to 150.9
-fast     161.1 to 192.6      153.0 to 202.3      109.1 to 122.7      103.6 to 128.9
+slow     245.9 to 307.1      233.6 to 322.5      166.3 to 180.9      158.0 to 189.9
+typical  187.9 to 235.4      178.5 to 247.1      129.9 to 140.8      123.4 to 147.9
+fast     157.2 to 198.0      149.4 to 207.9      110.6 to 120.0      105.1 to 126.0
 =======  ==================  ==================  ==================  ==================
 
-Release 1.1's layout puts the latest derated insertion at the slow corner 5.3 ps later
-on ``clk`` and 9.9 ps later on ``axi_clk`` than release 1.0's views did (311.3 and 183.4 ps), and
-the earliest 8.3 and 6.5 ps later. These figures lie below the insertion in section Clocks, which
-counts the BUFx2 that the block's constraints put on each clock pin (28 to 30 ps on ``clk`` at
-the slow corner) and takes the mean of each register's early and late arrival. The views start at
-the pin and leave the driver to the chip.
+A chip clock tree balanced against release 1.1's views must be balanced again. At the slow
+corner the derated range on ``clk`` now starts 11.0 ps earlier and ends 5.9 ps later, and that on
+``axi_clk`` starts 1.9 ps and ends 3.4 ps earlier. The views' figures lie below the insertion in
+section Clocks, which counts the BUFx2 that the block's constraints put on each clock pin (28 to
+30 ps on ``clk`` at the slow corner, read on release 1.1) and takes the mean of each register's
+early and late arrival. The views start at the pin and leave the driver to the chip.
 
 The clock pins' capacitance in the views is the upper end of the routed clock net from the pin to
-the first buffer of the tree: 5.79 fF on ``clk`` and 6.64 fF on ``axi_clk`` at the slow corner,
-5.98 and 6.84 fF at the typical one, and 6.28 and 7.13 fF at the fast one.
+the first buffer of the tree: 5.27 fF on ``clk`` and 6.91 fF on ``axi_clk`` at the slow corner,
+5.46 and 7.11 fF at the typical one, and 5.76 and 7.41 fF at the fast one.
 
 The views hold the functional mode with scan held off, so ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out`` have no arcs, and the chip must time scan from the shift-mode SDC on
@@ -224,19 +228,19 @@ are 16 chains, and a chain holds flops of one clock only.
 =========  =========  ==========================================
 Chains     Clock      Flops in each
 =========  =========  ==========================================
-0 to 14    clk        1,611 (1,612 in the odd chains and chain 14)
+0 to 14    clk        1,632 (1,633 in chains 1, 3, 4, 6, 8, 9, 11, 13, 14)
 15         axi_clk    1,007
 =========  =========  ==========================================
 
-The chains hold 25,180 flops and 233 lockup latches. Every scan flop passes its inverted output to the next, so a chain
-inverts once for each flop, and a pattern comes out of a chain of odd length inverted. The chains
-are stitched after clock tree synthesis, by location and clock arrival, and their order is given
-by the flow's chain report (``build/flow/scan_chains.txt``), not by the RTL. Where a hop would
-miss hold in shift, a lockup latch (``scan_lockup_*``, transparent while the launching clock is
-low) stands between the two flops. It passes the bit on within the same clock, so it adds
-neither a shift clock nor an inversion, and the report lists it in front of the flop it feeds. ``make check_scan`` shifts a pattern through
-every chain of the routed netlist. Capture with ``test_mode`` high and ``scan_en`` low has no
-constraints of its own.
+The chains hold 25,496 flops and 175 lockup latches. Every scan flop passes its inverted output to
+the next, so a chain inverts once for each flop, and a pattern comes out of a chain of odd length
+inverted. The chains are stitched after clock tree synthesis, by location and clock arrival, and
+their order is given by the flow's chain report (``build/flow/scan_chains.txt``), not by the RTL.
+Where a hop would miss hold in shift, a lockup latch (``scan_lockup_*``, transparent while the
+launching clock is low) stands between the two flops. It passes the bit on within the same clock,
+so it adds neither a shift clock nor an inversion, and the report lists it in front of the flop it
+feeds. ``make check_scan`` shifts a pattern through every chain of the routed netlist. Capture
+with ``test_mode`` high and ``scan_en`` low has no constraints of its own.
 
 Power
 -----
@@ -244,7 +248,7 @@ Power
 The block's supply pins are its M7 straps, one VDD and one VSS strap in each pitch.
 
 ========================  ============================================================
-Supply pins               Releases 1.0 and 1.1
+Supply pins               Releases 1.0 to 1.3
 ========================  ============================================================
 Layer and direction       M7, north to south over the full height of the die
 Width                     0.544 um, with 0.48 um between a VSS strap and the VDD strap
@@ -266,23 +270,22 @@ strap crosses every M8 strap. A placement that moves the M8 straps in y moves th
 the drop figures below then no longer hold. The 2% limit is the block's share of the drop, and the
 chip's own grid adds to it.
 
-The table gives the power of the three bench runs on the final netlist with extracted parasitics
-(``make power``, ``runs/reports/power_summary.rpt``). The full run sends every codeword through
-pass two, the partial run has every codeword converge in pass one, and the idle run keeps the link
-up with no codewords. The SRAM macros have a typical Liberty view only. Their power is therefore
-the same at both corners and is an estimate.
+The table gives the power of the three bench runs on release 1.3's final netlist with extracted
+parasitics (``make power``, as ``make check_power`` reports it). The full run sends every codeword
+through pass two, the partial run has every codeword converge in pass one, and the idle run keeps
+the link up with no codewords. The SRAM macros have a typical Liberty view only. Their power is
+therefore the same at both corners and is an estimate.
 
 =======  ============================  ============================  =====================
 Load     Standard cells at SS (mW)     Standard cells at TT (mW)     Macros (mW, estimate)
 =======  ============================  ============================  =====================
-Full     36.27                         43.47                         95.10
-Partial  14.65                         16.64                         46.89
-Idle     3.01                          2.03                          5.84
+Full     36.58                         43.94                         95.09
+Partial  14.58                         16.54                         46.89
+Idle     3.50                          2.65                          5.84
 =======  ============================  ============================  =====================
 
 At SS (0.63 V, 100 C), the corner of the specification's targets, the partial run's standard-cell
-power is 40.4% of the full run's and the idle run's 8.3%, against limits of 60% and 12%
-(release 1.0: 41.0% and 11.4%, ``runs/idle_power_1_1.rst``).
+power is 39.9% of the full run's and the idle run's 9.6%, against limits of 60% and 12%.
 
 Sign-off's IR check takes the power of the full workload at the corner that the locked limits
 name, adds 2 mW to each SRAM macro, feeds each rail at its feed points and reports the worst
@@ -295,21 +298,18 @@ Sign-off run                    Layout   Corner      VDD               VSS
 Fifth whole run                 1379bbd  TT, 0.7 V   2.004% (14.0 mV)  below 2%
 Power and IR checks alone       1379bbd  SS, 0.63 V  2.35% (14.8 mV)   2.15% (13.6 mV)
 Sixth and seventh whole runs    cb5c97c  SS, 0.63 V  1.54% (9.7 mV)    1.44% (9.0 mV)
-Release runs                    2e22668  SS, 0.63 V  1.55% (9.7 mV)    1.44% (9.0 mV)
 Release 1.1 record run          74516bb  SS, 0.63 V  1.50% (9.4 mV)    1.44% (9.1 mV)
+Release 1.3 record run          ca02a02  SS, 0.63 V  1.85% (11.7 mV)   1.43% (9.0 mV)
 ==============================  =======  ==========  ================  ================
 
 The first two rows are on the earlier grid, with M7 straps every 5.4 um. There the drop at SS lay
-at the check-node memories on the north edge, above the last VDD feed row at y = 150 um, and
-most of it along the M7 straps between that row and the memories, so cb5c97c has twice the
-straps (``runs/ir_and_idle_power.rst``). Release 1.0's layout keeps that grid and changes only
-cell thresholds. The release runs on it are ``make signoff``'s whole run and ``signoff run``
-with ``--record`` and with ``--release`` (``runs/signoff_2e22668.rst``). Its worst VDD drop sits
-at a cell on the north edge at (114.6, 161.2) um, its worst VSS drop at a check-node memory at
-(148.4, 153.5) um. Sign-off's power at SS for the whole block on the full workload, macros
-included, is 185.0 mW in those runs (an estimate). Release 1.1 keeps the grid. In its record run
-the worst drops sit at the same places, and sign-off's power for the whole block is 161.7 mW,
-less because six memories are now clocked only while they are used.
+at the check-node memories on the north edge, above the last VDD feed row at y = 150 um, and most
+of it along the M7 straps between that row and the memories, so cb5c97c has twice the straps
+(``runs/ir_and_idle_power.rst``). Every layout since keeps that grid. In release 1.3's record run,
+the whole ``signoff run`` with ``--record`` (``runs/release_1_3.rst``), the worst VDD drop sits at
+a clock buffer on the north edge at (114.8, 161.2) um and the worst VSS drop at a check-node
+memory (``u_decoder.u_store.g_macro[6]``) at (148.4, 153.5) um. Sign-off's power at SS for the
+whole block on the full workload, macros included, is 161.86 mW in that run (an estimate).
 
 What is open
 ------------
@@ -318,9 +318,10 @@ What is open
   every drop figure are estimates. The GDS holds them as empty cells under their LEF names, since
   the kit has no layout for them, and sign-off's DRC and LVS took them from their LEF pins. The
   chip must merge the memories' own layouts.
-* Sign-off's DRC deck ran on 85 of the die's 425 windows, and 78,545 markers in 12 rules that
-  stock ASAP7 blocks also break were not judged. ASAP7 has no LVS deck, and sign-off's LVS traced
-  the metal and vias to the cells' pins without extracting devices. The kit has no antenna rules.
+* Sign-off's DRC deck ran on 85 of the die's 425 windows, and 81,040 markers in 13 rules that
+  stock ASAP7 blocks also break were not judged (release 1.3's record run). ASAP7 has no LVS deck,
+  and sign-off's LVS traced the metal and vias to the cells' pins without extracting devices. The
+  kit has no antenna rules.
 * The power figures leave out glitches, because the activity comes from a simulation without cell
   delays.
 * The Liberty views leave the 5% OCV out of their clock-to-output arcs and insertion delays,
