@@ -97,7 +97,7 @@ apply (`make check_release`, in `make signoff`):
   +3.8 ps in shift at FF (`scan_in[4]` to a mapper flop) against +6.1 ps. The flow closes setup
   to its 10 ps guard band; the difference is the sign-off run's OCV on that reset tree.
 - Release 1.3's pins keep their edges, layers and groups, but 162 of the 192 moved within their
-  groups against release 1.1, as the pin script orders them by the new placement; a chip
+  groups against release 1.1, as the pin placer ordered them afresh for the new netlist; a chip
   floorplan made from release 1.1's LEF must take the new one (doc/integration.rst).
 - `STATUS.REVISION` reads 1, as in the release 1.2 candidate, although release 1.3 is another
   layout; the field tells release 1.1 (0) from later releases only.
