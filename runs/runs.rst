@@ -63,6 +63,8 @@ sign-off, ECO 1, --record     e9ee826  GDS              +12.6     0         +8.1
 release 1.3, final            ca02a02  GDS              +10.0     0         +10.0      0         0      20,337.9
 sign-off, slack, electrical   5a9aaa4  GDS              +2.6      0         +3.8       -         -      20,337.9
 sign-off, record, working     6454c07  GDS              +2.6      0         +3.8       -         0      20,337.9
+gated readers, final          bcefd49  GDS              +10.0     0         +10.1      0         0      20,236.0
+sign-off, slack, electrical   bcefd49  GDS              +9.3      0         +5.1       -         -      20,236.0
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -128,6 +130,9 @@ Records:
   both modes, and the clock-leaf stage's shift hold floor
 - ``throughput_bench.rst``: the bench's spacing run, codewords at spacings just above the full
   rate, its failure on the canceller that fell behind and its pass on the mend
+- ``readers_clock_gate.rst``: clock gates for the transmit capture's two readers, tried on a
+  branch and not in ``rtl/``, with full load and idle power before and after and the slew
+  failure on the ``scan_en`` tree that its layout gave
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the
