@@ -419,7 +419,10 @@ Open in release 1.3
 
 - Release 1.1's own full-load bound is missed: 36.576 mW against release 1.0's 36.566 mW at SS
   (``signoff/pending``, ``release_full_load``). The capture's second reader adds about 300 flops
-  on the ungated clock. Gating the readers' registers is the lever seen, and it was not tried.
+  on the ungated clock. One attempt after the release commit put the readers' registers behind
+  four clock gates (``runs/readers_clock_gate.rst``): 36.258 mW at full load and 7.03% at idle
+  with timing closed, but sign-off's electrical check then failed on the slew of 18 ``scan_en``
+  pins in the decoder, so the change is not in release 1.3.
 - Setup and shift hold at sign-off are positive but thinner than release 1.1's (+2.6 and +3.8 ps
   against +12.4 and +6.1 ps). The worst setup path is the core reset synchronizer to the
   canceller's working bank at SS, and the worst shift hold ``scan_in[4]`` to a mapper flop at FF.

@@ -35,9 +35,10 @@ waits for its queue after a jump. The idle counter, which counts every cycle unt
 stay on the root. The capture then has 49 flops on the root, the port registers, packer, fill
 count and those two, against 644 before.
 
-The RTL change is commit bcefd49, which also ties ``scan_en`` low in the canceller's unit bench,
-and ``readers_clock_gate.patch`` beside this record holds its ``rtl/`` part. It is not in ``rtl/``
-of the release.
+The RTL change was built in a scratch clone on top of b31281e, with ``scan_en`` tied low in the
+canceller's unit bench, and that commit is not in this repository. ``readers_clock_gate.patch``
+beside this record holds its ``rtl/`` part, which applies to b31281e's ``rtl/``. It is not in
+``rtl/`` of the release, and the runs table names its rows' commit as none.
 
 Checks
 ------
@@ -58,7 +59,7 @@ idle            0.5%    0.6%         3.2%   1.7%
 At full load the run reader streams in almost every cycle, so its gates save little there. The
 saving at full load comes from the seek reader, which moves about 36 pairs a codeword.
 
-On commit bcefd49 the canceller's unit bench passed at seeds 1, 2 and 3, the twelve top-level
+With that change the canceller's unit bench passed at seeds 1, 2 and 3, the twelve top-level
 bench runs passed in the project simulator and in Verilator, and the four-state run and the random
 start run of ``tools/run_bench.sh xcheck`` passed. The equivalence checker proved the routed netlist
 (``14_recover_power.v``) equal to the RTL in 29 s (``tools/equivalence.sh``, run by hand for the

@@ -123,5 +123,6 @@ Idle (internal, switching, leakage)     3.007           3.504 (1.51, 0.51, 1.49)
 
 Idle internal power rose by 0.41 mW and full load by 0.23 mW. The two readers hold about 300
 more flops than release 1.1's capture, on the ungated clock, and their clock pins toggle every
-cycle whether or not a reader moves. Gating those registers is the lever we see; it was not tried
-in this release, so the full-load bound stays open in ``signoff/pending``.
+cycle whether or not a reader moves. Gating those registers was tried after the release commit
+(``readers_clock_gate.rst``): it met the bound but left 18 ``scan_en`` pins over sign-off's slew
+limit, so the full-load bound stays open in ``signoff/pending``.

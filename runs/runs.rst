@@ -63,8 +63,11 @@ sign-off, ECO 1, --record     e9ee826  GDS              +12.6     0         +8.1
 release 1.3, final            ca02a02  GDS              +10.0     0         +10.0      0         0      20,337.9
 sign-off, slack, electrical   5a9aaa4  GDS              +2.6      0         +3.8       -         -      20,337.9
 sign-off, record, working     6454c07  GDS              +2.6      0         +3.8       -         0      20,337.9
-gated readers, final          bcefd49  GDS              +10.0     0         +10.1      0         0      20,236.0
-sign-off, slack, electrical   bcefd49  GDS              +9.3      0         +5.1       -         -      20,236.0
+make signoff, clean clone     b31281e  GDS              +10.0     0         +10.0      0         0      20,337.9
+sign-off, whole, clean build  b31281e  stopped          -         -         -          -         -      20,337.9
+sign-off, release             b31281e  RELEASE_ROW
+gated readers, final          none     GDS              +10.0     0         +10.1      0         0      20,236.0
+sign-off, slack, electrical   none     GDS              +9.3      0         +5.1       -         -      20,236.0
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -93,7 +96,8 @@ Records:
 - ``signoff.csv``: the figures of the record run on the release build of 18cadf6, written by
   ``signoff run --record``
 - ``reports/``: the power summary of the project's own check (make power in ``make signoff`` on
-  release 1.1's build; release 1.0's, on the layout of 2e22668, is kept as
+  the clean build of release 1.3's commit b31281e; release 1.1's figures are in
+  ``release_1_3.rst``, and release 1.0's summary, on the layout of 2e22668, is kept as
   ``tests/cases/power_summary_release_1_0.rpt``)
 - ``idle_power_breakdown.rst``: the idle and full runs' power by clock gate, tree level, cell
   class and threshold, and the levers on the idle ratio

@@ -84,7 +84,7 @@ apply (`make check_release`, in `make signoff`):
 
 ## What is open
 
-- Release 1.3's full-load standard-cell power at SS, 36.576 mW, misses release 1.1's own bound of release 1.0's 36.566 mW by 0.01 mW (signoff/pending, `release_full_load`). The transmit capture's two readers hold about 300 more flops on the ungated clock, which raise the clock power at full load and at idle (idle 3.50 mW against 3.01, 9.58% of full load against release 1.1's own bound of 10%). Gating the readers' registers, which change only when a reader steps, jumps, takes over or streams, is the lever we see; it was not tried in this release.
+- Release 1.3's full-load standard-cell power at SS, 36.576 mW, misses release 1.1's own bound of release 1.0's 36.566 mW by 0.01 mW (signoff/pending, `release_full_load`). The transmit capture's two readers hold about 300 more flops on the ungated clock, which raise the clock power at full load and at idle (idle 3.50 mW against 3.01, 9.58% of full load against release 1.1's own bound of 10%). One attempt after the release commit (runs/readers_clock_gate.rst) put the readers' registers behind four clock gates: full load 36.258 mW and idle 7.03%, with timing closed, but sign-off's electrical check then failed on the slew of 18 `scan_en` pins in the decoder (322.5 against 320 ps), which the flow repairs only before routing. It is not in release 1.3.
 - The routed cell count, 126,963, misses release 1.1's own target of 118,000 (signoff/pending).
   The census of release 1.0 (runs/census.rst) bounds the two planned levers at 7,872 of the
   10,226 cells: the scan order after the clock tree took the hold buffers on scan inputs from
