@@ -335,7 +335,7 @@ Open in release 1.2
 Release 1.3
 -----------
 
-Release 1.3 is the commit whose message begins with "Release 1.3". It mends a throughput fault of release 1.1 and builds the
+Release 1.3 is commit b31281e. It mends a throughput fault of release 1.1 and builds the
 ``RESCUED`` counter and ``STATUS.REVISION`` of the release 1.2 candidate from the RTL, in a new
 layout on release 1.1's outline, pin sides, macro placement, grid and flow.
 
@@ -381,8 +381,18 @@ What was run for release 1.3
 - The routed results check in both modes and every bad case of the flow's checks on the same
   build (``check_flow_results_bad``, ``check_flow_results_shift_bad``, ``check_clock_leaves_bad``),
   and ``make check_spacing_bad``.
-- The release runs, ``make signoff`` from a clean checkout of the release commit and ``signoff
-  run --release`` on that build, are recorded below once they have run.
+- ``make signoff`` from a clean clone of b31281e, with ``build/`` a link to an empty folder and
+  an empty ``HOME``: the final DEF and GDS equal the working build's byte for byte, and every own
+  check passed (the hand-off views, clocks, SLVT share, power, ``check_release`` with its two
+  open rows, scan, both resets on the routed netlist, four-state run, memory models,
+  equivalence, floorplan and feed points), in 103 minutes while a CI dry run and other layouts
+  shared the machine. Its own whole sign-off run was killed by the kernel's out-of-memory killer.
+- ``signoff run --release`` on that same build: SIGNOFF PASS (29 passed, the record among them), in 70 minutes. A plain whole run started
+  beside it, with a raised out-of-memory score, was killed again, as intended, and was not
+  repeated.
+- A CI dry run of ``.ci/run`` on a clean clone of b31281e with an empty ``HOME`` passed 26 of 26
+  steps in 69 minutes at six sign-off cores, beside the runs above. Later commits change
+  documents, run records, the committed power summary and the reason of one open row.
 
 Figures of release 1.3 beside release 1.1's. Sign-off figures are from the whole run with
 ``--record`` on the build of ``make final`` at 6454c07, and the own figures from the

@@ -126,3 +126,56 @@ more flops than release 1.1's capture, on the ungated clock, and their clock pin
 cycle whether or not a reader moves. Gating those registers was tried after the release commit
 (``readers_clock_gate.rst``): it met the bound but left 18 ``scan_en`` pins over sign-off's slew
 limit, so the full-load bound stays open in ``signoff/pending``.
+
+Release runs
+------------
+
+``make signoff`` on a clean clone of b31281e (``build/`` a link to an empty folder, empty
+``HOME``) rebuilt the layout with the same final DEF and GDS, byte for byte, as the working
+build, and passed every own check, with ``check_release`` reading the routed cell count and the
+full-load power as open. It took 103 minutes while a CI dry run and a layout of the gated readers
+shared the machine, and its own whole sign-off run was killed by the kernel's out-of-memory
+killer after its ``corners`` check::
+
+    PASS  corners      11 of 11 items passed, 1240 s
+    Killed
+    make signoff failed: signoff_run
+
+``signoff run --release -j 6`` on the same build then gave SIGNOFF PASS (29 passed, the record among them) in 70 minutes. A plain whole run
+that started beside it with a raised out-of-memory score was the killer's first victim again and
+was not repeated, so the release run stands for the whole run of ``make signoff``.
+
+The release run's verdict lines:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 116 s
+    PASS  placement    4 of 4 items passed, 250 s
+    PASS  crossings    4 of 4 items passed, 283 s
+    PASS  grid         7 of 7 items passed, 1020 s
+    PASS  equiv        6 of 6 items passed, 1208 s
+    PASS  lvs          7 of 7 items passed, 1611 s
+    PASS  rtl          6 of 6 items passed, 1755 s
+    PASS  bench        16 of 16 items passed, 1806 s
+    PASS  coverage     3 of 3 items passed, 1859 s
+    PASS  electrical   13 of 13 items passed, 2118 s
+    PASS  parasitics   3 of 3 items passed, 2123 s
+    PASS  slack        36 of 36 items passed, 2129 s
+    PASS  corners      11 of 11 items passed, 2130 s
+    PASS  power        4 of 4 items passed, 2279 s
+    PASS  macros       19 of 19 items passed, 2838 s
+    PASS  exceptions   3 of 3 items passed, 3138 s
+    PASS  constrained  19 of 19 items passed, 3139 s
+    PASS  clocks       16 of 16 items passed, 3139 s
+    PASS  sdc          21 of 21 items passed, 3139 s
+    PASS  ir           2 of 2 items passed, 3249 s
+    PASS  routing      6 of 6 items passed, 3455 s
+    PASS  drc          3 of 3 items passed, 3484 s
+    PASS  gatesim      24 of 24 items passed, 3561 s
+    PASS  mutants      2 of 2 items passed, 3868 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS openbill_icd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -65,7 +65,7 @@ sign-off, slack, electrical   5a9aaa4  GDS              +2.6      0         +3.8
 sign-off, record, working     6454c07  GDS              +2.6      0         +3.8       -         0      20,337.9
 make signoff, clean clone     b31281e  GDS              +10.0     0         +10.0      0         0      20,337.9
 sign-off, whole, clean build  b31281e  stopped          -         -         -          -         -      20,337.9
-sign-off, release             b31281e  RELEASE_ROW
+sign-off, release             b31281e  GDS              +2.6      0         +3.8       -         0      20,337.9
 gated readers, final          none     GDS              +10.0     0         +10.1      0         0      20,236.0
 sign-off, slack, electrical   none     GDS              +9.3      0         +5.1       -         -      20,236.0
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
