@@ -9,3 +9,6 @@ SIMULATE = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) --threads $(SIM_THRE
 # $(call SIMULATE_NETLIST,FILE LIST,TOP,ARGUMENTS): a flat netlist with the cells' functions only
 # and no specify blocks, NETLIST defined for the bench
 SIMULATE_NETLIST = $(call SIMULATE,$(1),$(2),+define+NETLIST -nospecify $(3))
+
+# The project simulator's mode of tools/run_bench.sh, which also starts the name of each run's log
+BENCH_SIMULATOR := poppy
