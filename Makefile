@@ -532,12 +532,12 @@ check_spacing_bad: tests/cases/tx_capture_one_reader.patch $(BENCH_TB_LIST)
 	patch -s -d $(SPACING_CASE) -p1 < tests/cases/tx_capture_one_reader.patch
 	sed 's|^rtl/|$(SPACING_CASE)/rtl/|' rtl/files.f > $(SPACING_CASE)/rtl/files.f
 	@if BENCH_RTL_LIST=$(SPACING_CASE)/rtl/files.f BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(SPACING_CASE)/bench \
-	  tools/run_bench.sh poppy spacing > $(SPACING_CASE)/bench.out 2>&1; then \
+	  tools/run_bench.sh $(BENCH_SIMULATOR) spacing > $(SPACING_CASE)/bench.out 2>&1; then \
 	  cat $(SPACING_CASE)/bench.out; echo "the spacing run passed the capture with one reader"; exit 1; \
-	elif grep -h '^BENCH FAIL: .*latency .* more than 40 apart' $(SPACING_CASE)/bench/poppy_*.log; then \
+	elif grep -h '^BENCH FAIL: .*latency .* more than 40 apart' $(SPACING_CASE)/bench/$(BENCH_SIMULATOR)_*.log; then \
 	  echo "the spacing run failed on the capture with one reader, as it must"; \
 	else \
-	  cat $(SPACING_CASE)/bench.out; tail -n 5 $(SPACING_CASE)/bench/poppy_*.log; \
+	  cat $(SPACING_CASE)/bench.out; tail -n 5 $(SPACING_CASE)/bench/$(BENCH_SIMULATOR)_*.log; \
 	  echo "the spacing run failed on the capture with one reader for another reason"; exit 1; \
 	fi
 
