@@ -392,7 +392,9 @@ What was run for release 1.3
   repeated.
 - A CI dry run of ``.ci/run`` on a clean clone of b31281e with an empty ``HOME`` passed 26 of 26
   steps in 69 minutes at six sign-off cores, beside the runs above. Later commits change
-  documents, run records, the committed power summary and the reason of one open row.
+  documents, run records, the committed power summary and the reason of one open row, and move
+  the simulator's name in the spacing run's bad case into the tools include (the case was run
+  again on that commit and fails as it must); no layout input changed.
 
 Figures of release 1.3 beside release 1.1's. Sign-off figures are from the whole run with
 ``--record`` on the build of ``make final`` at 6454c07, and the own figures from the
