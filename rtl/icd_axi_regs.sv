@@ -128,8 +128,11 @@ module icd_axi_regs #(
                      || (rst && ((aw_word == CTRL_WORD) || (aw_word >= CODEWORDS_WORD && aw_word <= RESCUED_WORD)));
   assign write_coef_index = 5'(aw_word - COEF_FIRST_WORD);
 
-  // The registered inputs still hold the accepted transfer while ready is high
-  assign write_now = s_axi_awready;
+  // A write acts on the sample taken at the edge that raised ready, and only if both valids
+  // were still high in it. A master drops them only in reset, and its address and data are then
+  // arbitrary, so such a write is dropped. The channel stays busy until the port's own reset,
+  // which follows within two edges.
+  assign write_now = s_axi_awready && aw_valid && w_valid;
 
   assign write_mask = {{6{w_strobe[3]}}, {8{w_strobe[2]}}, {8{w_strobe[1]}}, {8{w_strobe[0]}}};
   assign unused_bits = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_wdata[31:30]};
