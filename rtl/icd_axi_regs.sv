@@ -79,6 +79,7 @@ module icd_axi_regs #(
   logic         write_accept;
   logic         write_error;
   logic         write_now;
+  logic         write_drop;
   logic [29:0]  write_mask;
   logic         unused_bits;
   logic [4:0]   write_coef_index;
@@ -129,10 +130,10 @@ module icd_axi_regs #(
   assign write_coef_index = 5'(aw_word - COEF_FIRST_WORD);
 
   // A write acts on the sample taken at the edge that raised ready, and only if both valids
-  // were still high in it. A master drops them only in reset, and its address and data are then
-  // arbitrary, so such a write is dropped. The channel stays busy until the port's own reset,
-  // which follows within two edges.
+  // were still high in it. A master in reset drops them with arbitrary address and data, so
+  // such a transfer is dropped without a response, and the channel is free again.
   assign write_now = s_axi_awready && aw_valid && w_valid;
+  assign write_drop = s_axi_awready && !(aw_valid && w_valid);
 
   assign write_mask = {{6{w_strobe[3]}}, {8{w_strobe[2]}}, {8{w_strobe[1]}}, {8{w_strobe[0]}}};
   assign unused_bits = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_wdata[31:30]};
@@ -151,7 +152,7 @@ module icd_axi_regs #(
       s_axi_wready <= write_accept;
       if (write_accept) begin
         write_busy <= 1'b1;
-      end else if (s_axi_bvalid && s_axi_bready) begin
+      end else if (write_drop || (s_axi_bvalid && s_axi_bready)) begin
         write_busy <= 1'b0;
       end
       if (write_now) begin
