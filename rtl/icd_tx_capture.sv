@@ -10,6 +10,7 @@
 module icd_tx_capture (
   input  logic         clk,                // ungated
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [11:0]  cycle_count,
 
   // Transmit port
@@ -94,6 +95,12 @@ module icd_tx_capture (
   logic [11:0]  idle_count;
   logic         stale;
   logic         accept;
+
+  // Reader clocks
+  logic         seek_clk;
+  logic         seek_queue_clk;
+  logic         run_clk;
+  logic         run_queue_clk;
 
   assign phase = cycle_count[1:0];
   assign now_word = cycle_count[11:2];
@@ -187,10 +194,42 @@ module icd_tx_capture (
     end
   end
 
+  // Reader clock gates
+  // The readers' registers stand still at idle and between runs, so each group is clocked only
+  // in the cycles in which it can change. The enables are combinational, like the holding
+  // gate's, because a step or a tap must move the registers at the next edge.
+  icd_clock_gate u_seek_gate (
+    .clk         (clk),
+    .enable      (seek || accept || take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (seek_clk)
+  );
+
+  icd_clock_gate u_seek_queue_gate (
+    .clk         (clk),
+    .enable      (seek || seek_in_flight || ((phase == 2'd3) && (seek_queue_count != 2'd3)) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (seek_queue_clk)
+  );
+
+  icd_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (take || echo_advance || rst),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  icd_clock_gate u_run_queue_gate (
+    .clk         (clk),
+    .enable      (take || run_pop || run_in_flight || ((phase == 2'd2) && (run_queue_count != 2'd3)) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (run_queue_clk)
+  );
+
   // Target
   assign accept = !echo_hold && (echo_request || prefetch_request);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seek_clk) begin
     if (rst) begin
       target_valid <= 1'b0;
       target <= 12'd0;
@@ -213,7 +252,7 @@ module icd_tx_capture (
   assign seek_pop = step && (seek_next_time[1:0] == 2'd3);
   assign seek_push = seek_in_flight && (phase == 2'd0) && !jump;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seek_queue_clk) begin
     if (rst) begin
       seek_read_word <= 10'd0;
       seek_in_flight <= 1'b0;
@@ -231,7 +270,7 @@ module icd_tx_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seek_queue_clk) begin
     logic [1:0] kept;
     kept = seek_queue_count - {1'b0, seek_pop};
     if (seek_pop) begin
@@ -243,7 +282,7 @@ module icd_tx_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seek_clk) begin
     if (rst) begin
       seek_cursor <= 12'd0;
       seek_window <= '0;
@@ -289,7 +328,7 @@ module icd_tx_capture (
   assign run_pop = echo_advance && (run_next_time[1:0] == 2'd3);
   assign run_push = run_in_flight && (phase == 2'd3);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_queue_clk) begin
     if (rst) begin
       run_read_word <= 10'd0;
       run_in_flight <= 1'b0;
@@ -307,7 +346,7 @@ module icd_tx_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_queue_clk) begin
     logic [1:0] kept;
     kept = run_queue_count - {1'b0, run_pop};
     if (take) begin
@@ -323,7 +362,7 @@ module icd_tx_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst) begin
       run_cursor <= 12'd0;
       echo_window <= '0;
@@ -337,7 +376,7 @@ module icd_tx_capture (
   end
 
   // Run length
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst) begin
       remaining <= 8'd0;
     end else if (echo_advance) begin

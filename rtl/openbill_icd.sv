@@ -422,6 +422,7 @@ module openbill_icd #(
   icd_tx_capture u_tx_capture (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .cycle_count       (cycle_count),
     .tx_valid          (tx_valid),
     .tx_symbol         (tx_symbol),

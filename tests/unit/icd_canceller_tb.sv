@@ -56,6 +56,7 @@ module icd_canceller_tb;
   icd_tx_capture u_tx (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .cycle_count       (cycle_count),
     .tx_valid          (tx_valid),
     .tx_symbol         (tx_symbol),
