@@ -122,7 +122,7 @@ Offset  Name           Access  Domain    Fields
 0x008   ``STATUS``     RO      axi_clk   0 ``COMMIT_PENDING``, 1 ``CORE_RESET`` (synchronized
                                          ``rst_n`` asserted), 2 ``BANK_PARITY`` (working bank
                                          commit count parity), 11:8 ``REVISION`` (layout
-                                         revision, from release 1.2)
+                                         revision, from release 1.3)
 0x00C   ``COMMIT``     WO      axi_clk   0 ``REQUEST``: writing 1 requests a commit, reads
                                          give 0
 0x010   ``CODEWORDS``  RO      clk       codewords sent to the PCS
@@ -130,7 +130,7 @@ Offset  Name           Access  Domain    Fields
 0x018   ``FAILED``     RO      clk       codewords sent with status bit 0 low
 0x01C   ``FRAMING``    RO      clk       codewords sent with any of status bits 4 to 6
 0x020   ``RESCUED``    RO      clk       codewords sent with status bits 0 and 1 both set
-                                         (from release 1.2)
+                                         (from release 1.3)
 0x100   ``COEF0`` to   RW      axi_clk   shadow coefficients ``3w``, ``3w+1`` and ``3w+2`` of
 to      ``COEF29``                       word ``w`` in bits 9:0, 19:10 and 29:20
 0x174
@@ -141,12 +141,12 @@ tap ``e(i - 24)`` for ``i`` from 24 to 87. ``COEF29`` holds only index 87, in bi
 counters are 32 bits, wrap, and clear with ``rst_n``. The shadow bank clears with
 ``axi_rst_n`` and the working bank with ``rst_n``, both to zero.
 
-Release 1.2 adds ``RESCUED`` and ``STATUS.REVISION`` by a functional ECO on release 1.1's
-layout. ``RESCUED`` counts the codewords that pass two decoded after pass one had failed, so
-software can judge per link how many codewords the canceller saves. It is a counter like the
-other four and keeps their access rules. ``REVISION`` reads 1 in release 1.2 and 0 in releases
-1.0 and 1.1, where bits 11:8 are reserved, so software can tell the layouts apart. It is a
-constant and reads 1 under ``CORE_RESET`` too. Offsets 0x024 to 0x0FC stay unmapped.
+``RESCUED`` and ``STATUS.REVISION`` are present from release 1.3. ``RESCUED`` counts the
+codewords that pass two decoded after pass one had failed, so software can judge per link how
+many codewords the canceller saves. It is a counter like the other four and keeps their access
+rules. ``REVISION`` reads 1 in release 1.3 and 0 in releases 1.0 and 1.1, where bits 11:8 are
+reserved, so software can tell those layouts apart. It is a constant and reads 1 under
+``CORE_RESET`` too. Offsets 0x024 to 0x0FC stay unmapped.
 
 Access rules
 ~~~~~~~~~~~~
