@@ -378,9 +378,11 @@ define flow_results_case
 endef
 
 # The check must pass the clean set, then fail on a routed summary with three router markers
+# and on a recovered one with 18 pins over their limits
 check_flow_results_bad:
 	python3 scripts/check_flow_results.py tests/cases/routed_summaries
 	$(call flow_results_case,router_markers,cp $(abspath tests/cases/routed_with_markers.rpt) 13_detail_route.summary.rpt,^FAIL  flow_router_markers)
+	$(call flow_results_case,limit_violations,sed -i 's/^limit_violations .*/limit_violations 18/' 14_recover_power.summary.rpt,^FAIL  flow_limits)
 
 # In scan shift the check must fail on negative hold after detailed routing, on negative setup
 # after the leakage recovery, on a missing summary and on one with a value that is no number

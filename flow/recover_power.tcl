@@ -248,11 +248,97 @@ if {[worst_slack -max -corner slow] < $margin} {
 }
 puts [format "Leakage recovery: %d cells back for hold, hold %.2f ps at FF, WNS %.1f ps at SS, %d s" \
   $returned [worst_slack -min -corner fast] [worst_slack -max -corner slow] [expr {[clock seconds] - $start_time}]]
+
+# Slew and load limits
+# A cell on a net with no timing, such as the scan enable tree's, has no slack to hold it, and
+# a higher threshold slows its output: one such inverter, moved to the regular threshold, left
+# 18 scan_en pins over the slew limit on the routed wires. With the test ports out of case
+# analysis, as in the final timing, every moved cell that drives a pin over its limit, or
+# drives the input of that pin's driver, goes back. Violations that no moved cell causes stay
+# and are counted in the summary.
+set test_ports [get_ports {scan_en test_mode scan_in[*]}]
+proc limit_violators {} {
+  with_output_to_variable text {report_check_types -violators -max_slew -max_capacitance -digits 1}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc net_driver {pin} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return [sta::sta_to_db_inst [get_cells -of_objects $other]]
+    }
+  }
+  return ""
+}
+
+proc moved_driver {pin_name} {
+  global original
+  set driver [net_driver [get_pins $pin_name]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set suspects [list $driver]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set upstream [net_driver [get_pins [$driver getName]/[[$iterm getMTerm] getName]]]
+      if {$upstream ne ""} {
+        lappend suspects $upstream
+      }
+    }
+  }
+  foreach inst $suspects {
+    set name [$inst getName]
+    if {[info exists original($name)] && [threshold_of $inst] ne $original($name)} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+unset_case_analysis $test_ports
+set limits_returned 0
+while 1 {
+  set violators [limit_violators]
+  set back {}
+  foreach pin_name $violators {
+    set inst [moved_driver $pin_name]
+    if {$inst ne "" && [lsearch -exact $back $inst] < 0} {
+      lappend back $inst
+    }
+  }
+  if {[llength $back] == 0} {
+    break
+  }
+  foreach inst $back {
+    set_threshold $inst $original([$inst getName])
+  }
+  incr limits_returned [llength $back]
+}
+set limit_violations [llength $violators]
+set_case_analysis 0 $test_ports
+if {[worst_slack -max -corner slow] < $margin} {
+  error "setup slack [worst_slack -max -corner slow] ps under the margin after the limits step"
+}
+if {[worst_slack -min -corner fast] < $hold_before - 0.001} {
+  error [format "hold slack at the fast corner fell from %.2f to %.2f ps after the limits step" \
+    $hold_before [worst_slack -min -corner fast]]
+}
+puts [format "Leakage recovery: %d cells back for slew and load limits, %d pins still over, %d s" \
+  $limits_returned $limit_violations [expr {[clock seconds] - $start_time}]]
 puts "Thresholds after: [threshold_counts]"
 
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/recover_power_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/recover_power_hold.rpt
 write_summary 14_recover_power
+set handle [open $::env(REPORT_DIR)/14_recover_power.summary.rpt a]
+puts $handle "limit_violations $limit_violations"
+close $handle
 
 write_db $::env(BUILD_DIR)/14_recover_power.odb
 write_def $::env(BUILD_DIR)/14_recover_power.def

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Fails when the routed layout has router markers, antenna violations or negative slack.
+"""Fails when the routed layout has router markers, antenna violations, negative slack or pins over
+their slew and load limits.
 
 Each figure comes from the flow's stage summaries in the reports folder (build/flow/reports unless
-another is given): markers and antennas from detailed routing, functional slack from the leakage
-recovery that follows it on the same wires, and scan shift slack from the shift timing of each
-routed stage. A miss passes only while signoff/pending lists its key (flow_setup, flow_hold,
-flow_shift_setup, flow_shift_hold, flow_router_markers, flow_antenna) with a reason.
+another is given): markers and antennas from detailed routing, functional slack and the pins over
+their limits, scan enable tree included, from the leakage recovery that follows it on the same
+wires, and scan shift slack from the shift timing of each routed stage. A miss passes only while
+signoff/pending lists its key (flow_setup, flow_hold, flow_shift_setup, flow_shift_hold,
+flow_limits, flow_router_markers, flow_antenna) with a reason.
 """
 import math
 import pathlib
@@ -57,7 +59,7 @@ def shift_check(shift, check):
 def main():
     reports = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else pathlib.Path("build/flow/reports")
     routed = figures(reports / "13_detail_route.summary.rpt", ("router_markers", "antenna_violations"))
-    recovered = figures(reports / "14_recover_power.summary.rpt", SLACK)
+    recovered = figures(reports / "14_recover_power.summary.rpt", SLACK + ("limit_violations",))
     shift = {stage: figures(reports / f"{stage}_shift.summary.rpt", SLACK) for stage in ROUTED_STAGES}
 
     checks = [
@@ -67,6 +69,8 @@ def main():
          f"hold WNS {recovered['slow_hold_wns_ps']} ps slow, {recovered['fast_hold_wns_ps']} ps fast"),
         ("flow_shift_setup", *shift_check(shift, "setup")),
         ("flow_shift_hold", *shift_check(shift, "hold")),
+        ("flow_limits", recovered["limit_violations"] == 0,
+         f"{recovered['limit_violations']:.0f} pins over their slew or load limits"),
         ("flow_router_markers", routed["router_markers"] == 0, f"{routed['router_markers']:.0f} router markers"),
         ("flow_antenna", routed["antenna_violations"] == 0, f"{routed['antenna_violations']:.0f} antenna violations"),
     ]
