@@ -154,7 +154,9 @@ Access rules
 The slave handles one write and one read at a time, on independent channels. It accepts a write
 when both ``awvalid`` and ``wvalid`` are high, by raising ``awready`` and ``wready`` together for
 one cycle, and the write takes effect at the edge that ends that cycle, which we call the handshake
-edge. ``bvalid`` follows in the next cycle. It accepts a read by raising ``arready`` for one cycle,
+edge. The slave carries a write out only if both valids are still high at the edge that raises
+ready. A master drops them before the handshake only in reset, and such a write is dropped with
+no response. ``bvalid`` follows in the next cycle. It accepts a read by raising ``arready`` for one cycle,
 captures the data at its handshake edge, and raises ``rvalid`` in the next cycle. The slave
 registers its inputs, so on a free channel ready rises at the second edge after valid rises (for a
 write, the later of ``awvalid`` and ``wvalid``). A request whose valid is already high when the
@@ -227,7 +229,8 @@ Reset           Effect
                 falls (or the fourth, as above), every ``axi_clk`` flop is reset. Outstanding
                 transfers are dropped, the AXI outputs are zero, the shadow bank is zero and a
                 pending commit not yet copied is cancelled. A write whose ``awready`` and
-                ``wready`` are already high when the pin falls may still take effect. The
+                ``wready`` are already high when the pin falls may still take effect, with its
+                own address and data. A write whose ready rises after the fall is dropped. The
                 datapath runs on with its ``CTRL`` and working bank. The AXI inputs are sampled
                 again from edge ``E0 + 2``, so a request whose valid is high there completes its
                 handshake at edge ``E0 + 4``.

@@ -366,11 +366,12 @@ keeps the first two pairs, and stays open until the last pair has been written t
 
 Only a few registers stay on the ungated root of ``clk``: both reset synchronizers, the time
 base, every gate-enable register, the front-end port registers with the valid and marker bits of
-the port and holding stages, and the transmit capture with the transmit history, which is
-written every four cycles even at idle. On ``axi_clk`` the AXI slave stays on the root. Every
-other register and macro sits behind a gate. The gates below were added for release 1.1, each
-through ``icd_clock_gate``, forced open while the synchronized ``rst_n`` is asserted and by
-``test_mode``.
+the port and holding stages, and the transmit capture's port registers, packer, fill and idle
+counts and run hand-over flag, with the transmit history, which is written every four cycles even
+at idle. On ``axi_clk`` the AXI slave stays on the root. Every other register and macro sits
+behind a gate. The gates below are each built through ``icd_clock_gate`` and forced open while
+the synchronized ``rst_n`` is asserted. The first four take ``test_mode`` as their test enable
+and the readers' gates ``scan_en``.
 
 ========================  ========================================  =========================================
 Gate                      Clocks                                    Enable
@@ -389,6 +390,15 @@ Gate                      Clocks                                    Enable
                                                                     in progress, a pass-two load launching
                                                                     or loading, or the arrival unit's next
                                                                     write
+``u_seek_gate``           the seek reader's target, cursor and      a seek, an accepted request or a run
+                          window                                    taking the window over, not registered
+``u_seek_queue_gate``     the seek reader's queue, read word and    a seek, a read in flight, or phase 3
+                          queue count                               with the queue not full, not registered
+``u_run_gate``            the run reader's cursor, echo window      a take-over or an echo advance, not
+                          and run length                            registered
+``u_run_queue_gate``      the run reader's queue, read word and     a take-over, a pop, a read in flight, or
+                          queue count                               phase 2 with the queue not full, not
+                                                                    registered
 ========================  ========================================  =========================================
 
 Each registered enable is set one cycle before the edge at which its registers must load or
@@ -406,17 +416,23 @@ could only come from the port register's valid and would open the gate one edge 
 first holding pair's valid is part of the enable so that the second holding pair still takes
 the last pair of a codeword.
 
+The readers' gates cannot take registered enables either, because a step of the seek cursor or
+a tap of a streaming run must move their registers at the next edge. Each enable is the OR of
+the cycles in which its group can change, from the readers' own signals in the same cycle.
+
 At idle (clocks running, configuration written, ``fe_valid`` low, ``tx_valid`` high) only the
-front-end port registers, the valid and marker bits of the holding stage, the transmit capture
-and transmit history, the time base, the gate-enable registers and the clock roots toggle.
+front-end port registers, the valid and marker bits of the holding stage, the transmit capture's
+ungated registers and the transmit history, the time base, the gate-enable registers and the
+clock roots toggle.
 
 Test mode
 ~~~~~~~~~
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, every clock gate
 is open through its test enable, and the reset synchronizers are bypassed (``test_mode``). The
-unit gates and the coefficient gate take ``scan_en`` as their test enable, and the control,
-holding and store gates take ``test_mode``, so those stay open in capture as well. There are 16
+unit gates, the coefficient gate and the transmit readers' gates take ``scan_en`` as their test
+enable, and the control, holding and store gates take ``test_mode``, so those stay open in
+capture as well. There are 16
 chains, stitched after clock tree synthesis. A chain holds flops of one clock only, and the last
 chain carries the ``axi_clk`` flops. No chain ends on a synchronizer's first stage. A chain
 walks the flops of one clock leaf net together, from the later to the earlier clock arrival,
