@@ -2,7 +2,7 @@
 # applied in order to a copy under BENCH_COPY. tb/ itself stays as it is.
 
 BENCH_COPY ?= build/bench
-BENCH_PATCHES := bench/rescued.patch bench/throughput.patch
+BENCH_PATCHES := bench/rescued.patch bench/throughput.patch bench/axi_reset.patch
 BENCH_COPY_LIST := $(BENCH_COPY)/tb/files.f
 LOCKED_TB_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' tb/files.f 2>/dev/null)
 
