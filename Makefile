@@ -541,6 +541,27 @@ check_spacing_bad: tests/cases/tx_capture_one_reader.patch $(BENCH_TB_LIST)
 	  echo "the spacing run failed on the capture with one reader for another reason"; exit 1; \
 	fi
 
+# The axi run must fail on the write port that writes whenever its ready is high: a CTRL write cut
+# by axi_rst_n before its ready writes the 0x0 that the master drives in reset
+AXI_RESET_CASE ?= build/cases/axi_reset
+
+.PHONY: check_axi_reset_bad
+check_axi_reset_bad: tests/cases/axi_write_without_valids.patch $(BENCH_TB_LIST)
+	rm -rf $(AXI_RESET_CASE) && mkdir -p $(AXI_RESET_CASE)
+	cp -r rtl $(AXI_RESET_CASE)/rtl
+	patch -s -d $(AXI_RESET_CASE) -p1 < tests/cases/axi_write_without_valids.patch
+	sed 's|^rtl/|$(AXI_RESET_CASE)/rtl/|' rtl/files.f > $(AXI_RESET_CASE)/rtl/files.f
+	@if BENCH_RTL_LIST=$(AXI_RESET_CASE)/rtl/files.f BENCH_TB_LIST=$(BENCH_TB_LIST) BENCH_OUT=$(AXI_RESET_CASE)/bench \
+	  tools/run_bench.sh $(BENCH_SIMULATOR) axi > $(AXI_RESET_CASE)/bench.out 2>&1; then \
+	  cat $(AXI_RESET_CASE)/bench.out; echo "the axi run passed the write port without its valids"; exit 1; \
+	elif grep -h '^BENCH FAIL: write to 004 cut by axi_rst_n in clk cycle [23]: CTRL reads 00000000, expected 00000003' \
+	  $(AXI_RESET_CASE)/bench/$(BENCH_SIMULATOR)_*.log; then \
+	  echo "the axi run failed on the write port without its valids, as it must"; \
+	else \
+	  cat $(AXI_RESET_CASE)/bench.out; tail -n 5 $(AXI_RESET_CASE)/bench/$(BENCH_SIMULATOR)_*.log; \
+	  echo "the axi run failed on the write port without its valids for another reason"; exit 1; \
+	fi
+
 # The register-file models must stop a run that reads and writes one address in one cycle once
 # their ports have been idle, and pass reads and writes at different addresses or in different
 # cycles, and one address at both ports before that, as at power-up

@@ -52,6 +52,7 @@ step bench-copy make bench_copy
 step function signoff_only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step memory-models make check_memory_models
 step spacing-bad make check_spacing_bad
+step axi-reset-bad make check_axi_reset_bad
 step memory-models-bad make check_memory_models_bad
 step unit tests/unit/run.sh
 step decoder-unit make decoder-unit
