@@ -97,9 +97,10 @@ a5ce53a  ``cut_commit``    ``BENCH FAIL: write to 104 cut by axi_rst_n in clk cy
                            test axi)``, before the cut writes, as without this patch
 =======  ================  ==============================================================
 
-``make check_axi_reset_bad`` applies ``tests/cases/axi_write_without_valids.patch``, the
-reverse of 8bc5400, to a copy of the RTL and runs the axi run in the simulator. It passed,
-seeing the cycle 2 message above.
+``make check_axi_reset_bad`` applies ``tests/cases/axi_write_without_valids.patch``, which
+takes the write port back to release 1.3's, to a copy of the RTL and runs the axi run in the
+simulator. It passed, seeing the cycle 2 message above, with the patch first made as the reverse
+of 8bc5400 and again once it was made against edcd230.
 
 The axi run on 8bc5400
 ----------------------
@@ -113,8 +114,9 @@ channel busy until ``axi_rst_n``, so the next write, to ``COEF0`` at cycle 1001,
 ready and the run stops at its watchdog. a5ce53a wrote the same address and data a second time
 there. In a scratch copy of the RTL that also frees the channel when ready is high over a
 sample without both valids, the whole axi run with the cut writes passed in the simulator in
-31,559 cycles. That copy is not committed, since the RTL is not part of this change, and the
-lock-up stays open.
+31,559 cycles. edcd230 makes the same change in the RTL: such a transfer is dropped with no
+response and the channel is free again. On edcd230 (with the readers' gates of 292f4a0) all
+twelve runs of the patched bench pass in the simulator, the axi run among them.
 
 Run times
 ---------
