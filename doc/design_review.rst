@@ -112,8 +112,8 @@ to R5 of this reading, apart from the first reading's.
      - ``+test=idle`` (6,000 idle cycles, then a codeword), ``+test=first`` (a marker at the first edge after reset, codewords after 100 and 20 idle cycles), ``+test=framing`` and ``+test=pattern``, every output against the model, on the RTL in both simulators and in sign-off's gate-level runs; the idle power run shows the gate closed (``runs/idle_power_1_1.rst``)
    * - R2. Moving every control flop that holds its value at idle behind a gate takes in the reset synchronizers and the root-gate enable registers, so a reset asserted at idle never reaches the block, and a closed enable register keeps the arrival gate shut for the next codeword.
      - serious
-     - The synchronizers, the time base, every root-gate enable register, the port registers, the transmit capture and the AXI slave stay on the root. The control gate opens from the OR of every unit's request a cycle ahead, AXI writes to ``clk`` registers included, and every new gate is open while its domain's reset is asserted.
-     - ``+test=resets`` (``rst_n`` alone and ``axi_rst_n`` alone at idle, accesses during and after each reset) and ``+test=axi`` (accesses under full load), on the RTL and in sign-off's gate-level runs. Both resets together at idle in functional mode: the unit bench ``tests/unit/openbill_icd_resets_tb.sv`` (every gate seen closed when the pins fall and open at each reset edge, every register at its reset value after, and codewords from the first pair after ``rst_n``, in six rounds), on the RTL in both simulators and in CI's unit step, and with each gate read at its cell on the routed netlist in the project simulator (``make check_resets_netlist``, in CI and ``make signoff``; zero-delay), ``runs/resets_at_idle.rst``
+     - The synchronizers, the time base, every root-gate enable register, the port registers, the transmit capture's port registers and the AXI slave stay on the root. The control gate opens from the OR of every unit's request a cycle ahead, AXI writes to ``clk`` registers included, and every gate in front of flops that take a reset, the transmit readers' gates among them, is open while its domain's reset is asserted.
+     - ``+test=resets`` (``rst_n`` alone and ``axi_rst_n`` alone at idle, accesses during and after each reset) and ``+test=axi`` (accesses under full load, and ``CTRL`` and coefficient writes cut by ``axi_rst_n`` in each ``clk`` cycle from before the slave samples the valids to after the handshake, with ``CTRL``'s and ``COMMIT``'s addresses on the bus in reset), on the RTL and in sign-off's gate-level runs. Both resets together at idle in functional mode: the unit bench ``tests/unit/openbill_icd_resets_tb.sv`` (every gate seen closed when the pins fall and open at each reset edge, every register at its reset value after, and codewords from the first pair after ``rst_n``, in six rounds), on the RTL in both simulators and in CI's unit step, and with each gate read at its cell on the routed netlist in the project simulator (``make check_resets_netlist``, in CI and ``make signoff``; zero-delay), ``runs/resets_at_idle.rst``
    * - R3. Ordering a chain's leaf groups by clock arrival alone scatters a chain of 1,611 flops across about 90 groups and the decoder, and a shift repair margin, not skew, may be what asks for the scan hold buffers. The latch rule also left out the SI hold time, uncertainty and OCV.
      - serious
      - A census of release 1.0's hold buffers by class and cause first. Groups are walked along the serpentine by location, and inside a group each hop goes from the later to the earlier arrival at FF in shift. A lockup latch goes only where the shift hold check, with its uncertainty, derates and the flow's margin, still fails.
