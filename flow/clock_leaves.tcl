@@ -45,9 +45,10 @@ proc output_of {inst} {
 
 # Clock trees
 # The walk goes from each clock port through buffers and clock gates. A leaf is a buffer
-# below a clock gate whose loads are all sinks. Every sink keeps its clock and its leaf.
-proc walk_clock {net clock gated leaf} {
-  global sink_clock sink_leaf leaf_sinks
+# below a clock gate whose loads are all sinks, and a trunk buffer any other buffer below a
+# gate. Every sink keeps its clock, its leaf and the trunk buffers above it.
+proc walk_clock {net clock gated leaf above} {
+  global sink_clock sink_leaf leaf_sinks sink_trunks trunk_sinks
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -65,7 +66,11 @@ proc walk_clock {net clock gated leaf} {
           set is_leaf 0
         }
       }
-      walk_clock [$output getNet] $clock [expr {$gated || $is_gate}] [expr {$is_leaf ? [$inst getName] : ""}]
+      set below $above
+      if {$gated && !$is_gate && !$is_leaf} {
+        lappend below [$inst getName]
+      }
+      walk_clock [$output getNet] $clock [expr {$gated || $is_gate}] [expr {$is_leaf ? [$inst getName] : ""}] $below
     } else {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set sink_clock($pin) $clock
@@ -73,12 +78,16 @@ proc walk_clock {net clock gated leaf} {
         set sink_leaf([string map {\\ ""} [$inst getName]]) $leaf
         lappend leaf_sinks($leaf) $pin
       }
+      foreach trunk $above {
+        lappend trunk_sinks($trunk) $pin
+      }
+      set sink_trunks([string map {\\ ""} [$inst getName]]) $above
     }
   }
 }
 
 foreach clock {clk axi_clk} {
-  walk_clock [$block findNet $clock] $clock 0 ""
+  walk_clock [$block findNet $clock] $clock 0 "" {}
 }
 
 # Latency of a sink, the middle of its early and late rising arrival, as the clock check counts it
@@ -224,42 +233,109 @@ foreach entry $candidates {
 puts [format "Clock leaves one at a time: %d tried, %d moved to LVT, refused by setup %d, hold %d, shift hold %d, clocks %d, no LVT twin %d, %d s" \
   [llength $candidates] [llength $moved] {*}[dict values $refused] [expr {[clock seconds] - $start_time}]]
 
-# Full timing after the moves
-# Incremental timing after each move can differ a little from a fresh one, so every delay is
-# computed again and the moves on the failing paths go back until all bounds hold.
-# The timer names instances without the database's escapes; a port has no leaf
-proc leaf_of {pin} {
-  global sink_leaf
-  if {[catch {get_full_name [get_cells -of_objects $pin]} name]} {
-    return ""
+# Trunk buffers one at a time
+# The buffers between a gate and its leaves come from the tree builder at SLVT too, and at SS an
+# SLVT buffer takes about 1.4 times the internal energy of its LVT twin for each edge, which at
+# full load is most of the clock power below the gates. They follow the leaves, those with the
+# most internal power first, under the same bounds. A move shifts the sinks below it by about
+# the same amount, so their latencies move by the change at one of them; the full timing below
+# measures every sink again.
+proc shift_sinks {pins probe} {
+  global sink_clock sink_latency
+  foreach scene {slow fast} {
+    set delta [expr {[latency $scene $probe $sink_clock($probe)] - $sink_latency($scene,$probe)}]
+    foreach pin $pins {
+      set sink_latency($scene,$pin) [expr {$sink_latency($scene,$pin) + $delta}]
+    }
   }
-  expr {[info exists sink_leaf($name)] ? $sink_leaf($name) : ""}
 }
 
-proc send_back {leaves} {
-  global moved block leaf_sinks
+set trunk_candidates {}
+foreach trunk [array names trunk_sinks] {
+  set inst [$block findInst $trunk]
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    set internal [lindex [sta::instance_power [sta::find_instance $trunk] $corner] 0]
+    lappend trunk_candidates [list $trunk $internal]
+  }
+}
+set trunk_candidates [lsort -real -decreasing -index 1 [lsort -index 0 $trunk_candidates]]
+set trunk_start [clock seconds]
+set trunks_moved {}
+set trunk_refused {setup 0 hold 0 shift_hold 0 clocks 0 twin 0}
+foreach entry $trunk_candidates {
+  set trunk [lindex $entry 0]
+  set inst [$block findInst $trunk]
+  set pins $trunk_sinks($trunk)
+  set probe [lindex $pins 0]
+  if {![set_threshold $inst L]} {
+    dict incr trunk_refused twin
+    continue
+  }
+  shift_sinks $pins $probe
+  if {[worst_slack -max -scene slow] < $setup_margin} {
+    set reason setup
+  } elseif {[worst_slack -min -scene fast] < $hold_floor(fast)} {
+    set reason hold
+  } elseif {[worst_slack -min -scene fast_shift] < $hold_floor(fast_shift)} {
+    set reason shift_hold
+  } elseif {![within_spread]} {
+    set reason clocks
+  } else {
+    lappend moved $trunk
+    lappend trunks_moved $trunk
+    continue
+  }
+  dict incr trunk_refused $reason
+  set_threshold $inst SL
+  shift_sinks $pins $probe
+}
+puts [format "Clock trunks one at a time: %d tried, %d moved to LVT, refused by setup %d, hold %d, shift hold %d, clocks %d, no LVT twin %d, %d s" \
+  [llength $trunk_candidates] [llength $trunks_moved] {*}[dict values $trunk_refused] [expr {[clock seconds] - $trunk_start}]]
+
+# Full timing after the moves
+# Incremental timing after each move can differ a little from a fresh one, and the trunk moves
+# were measured at one sink each, so every delay is computed again and the moves above the
+# failing paths' ends go back until all bounds hold.
+# The timer names instances without the database's escapes; a port has no tree cells
+proc tree_cells_of {pin} {
+  global sink_leaf sink_trunks
+  if {[catch {get_full_name [get_cells -of_objects $pin]} name]} {
+    return {}
+  }
+  set cells {}
+  if {[info exists sink_leaf($name)]} {
+    lappend cells $sink_leaf($name)
+  }
+  if {[info exists sink_trunks($name)]} {
+    lappend cells {*}$sink_trunks($name)
+  }
+  return $cells
+}
+
+proc send_back {cells} {
+  global moved block leaf_sinks trunk_sinks
   set count 0
-  foreach leaf [lsort -unique $leaves] {
-    set at [lsearch -exact $moved $leaf]
-    if {$leaf eq "" || $at < 0} {
+  foreach cell [lsort -unique $cells] {
+    set at [lsearch -exact $moved $cell]
+    if {$cell eq "" || $at < 0} {
       continue
     }
-    set_threshold [$block findInst $leaf] SL
-    measure_sinks $leaf_sinks($leaf)
+    set_threshold [$block findInst $cell] SL
+    measure_sinks [expr {[info exists leaf_sinks($cell)] ? $leaf_sinks($cell) : $trunk_sinks($cell)}]
     set moved [lreplace $moved $at $at]
     incr count
   }
   return $count
 }
 
-# Moved leaves at the given end of the paths under a slack, in one scene
-proc leaves_on_paths {delay scene slack end} {
-  set leaves {}
+# Moved leaves and trunk buffers above the given end of the paths under a slack, in one scene
+proc cells_on_paths {delay scene slack end} {
+  set cells {}
   foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $slack \
                   -group_path_count 1000 -endpoint_path_count 1] {
-    lappend leaves [leaf_of [get_property $path $end]]
+    lappend cells {*}[tree_cells_of [get_property $path $end]]
   }
-  return $leaves
+  return $cells
 }
 
 set sent_back 0
@@ -269,18 +345,18 @@ for {set round 1} {$round <= 20} {incr round} {
   set back 0
   if {[worst_slack -max -scene slow] < $setup_margin} {
     # A later launch clock takes setup slack
-    incr back [send_back [leaves_on_paths max slow $setup_margin startpoint]]
+    incr back [send_back [cells_on_paths max slow $setup_margin startpoint]]
   }
   foreach scene {fast fast_shift} {
     if {[worst_slack -min -scene $scene] < $hold_floor($scene)} {
       # A later capture clock takes hold slack
-      incr back [send_back [leaves_on_paths min $scene $hold_floor($scene) endpoint]]
+      incr back [send_back [cells_on_paths min $scene $hold_floor($scene) endpoint]]
     }
   }
   foreach entry [clock_spread] {
     lassign $entry clock scene insertion skew latest_pin
     if {$insertion > $insertion_bound || $skew > $skew_bound} {
-      incr back [send_back [list [leaf_of [get_pins $latest_pin]]]]
+      incr back [send_back [tree_cells_of [get_pins $latest_pin]]]
     }
   }
   puts [format "Clock leaves, full timing round %d: setup %.2f ps, hold %.2f ps func, %.2f ps shift, %d moves back" \
@@ -303,19 +379,23 @@ if {![within_spread]} {
   lappend problems "insertion or skew over the bounds: [format_spread [clock_spread]]"
 }
 if {[llength $problems]} {
-  error "clock leaves after full timing, with no moved leaf on the failing paths: [join $problems {; }]"
+  error "clock leaves after full timing, with no moved cell above the failing paths: [join $problems {; }]"
 }
 
 set spread_after [clock_spread]
-puts [format "Clock leaves: %d moved, %d kept, %d sent back after full timing, %d s" \
-  [expr {[llength $moved] + $sent_back}] [llength $moved] $sent_back [expr {[clock seconds] - $start_time}]]
+puts [format "Clock leaves and trunks: %d kept at LVT, %d sent back after full timing, %d s" \
+  [llength $moved] $sent_back [expr {[clock seconds] - $start_time}]]
 puts "Clock leaves: insertion/skew before [format_spread $spread_before]"
 puts "Clock leaves: insertion/skew after  [format_spread $spread_after]"
 
+set trunks_kept [llength [lmap cell $moved {expr {[info exists trunk_sinks($cell)] ? $cell : [continue]}}]]
 set handle [open $::env(REPORT_DIR)/clock_leaves.rpt w]
-puts $handle [format "leaves %d candidates %d moved %d kept %d sent_back %d" [array size leaf_sinks] \
-  [llength $candidates] [expr {[llength $moved] + $sent_back}] [llength $moved] $sent_back]
+puts $handle [format "leaves %d candidates %d kept %d sent_back %d" [array size leaf_sinks] \
+  [llength $candidates] [expr {[llength $moved] - $trunks_kept}] $sent_back]
 puts $handle [format "refused setup %d hold %d shift_hold %d clocks %d twin %d" {*}[dict values $refused]]
+puts $handle [format "trunks %d candidates %d moved %d kept %d" [array size trunk_sinks] \
+  [llength $trunk_candidates] [llength $trunks_moved] $trunks_kept]
+puts $handle [format "trunks refused setup %d hold %d shift_hold %d clocks %d twin %d" {*}[dict values $trunk_refused]]
 puts $handle [format "setup_slow_ps %.2f hold_fast_func_ps %.2f hold_fast_shift_ps %.2f" \
   [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene fast_shift]]
 foreach before $spread_before after $spread_after {
