@@ -7,20 +7,20 @@ openbill_icd,bench_partial_from_ns,287
 openbill_icd,bench_partial_to_ns,14041
 openbill_icd,bench_workload_from_ns,287
 openbill_icd,bench_workload_to_ns,29470
-openbill_icd,cell_area_um2,20337.9
+openbill_icd,cell_area_um2,20287.5
 openbill_icd,core_area_um2,38582.6
 openbill_icd,die_area_um2,40689.1
 openbill_icd,die_aspect,1.5
 openbill_icd,excepted_endpoints,4
 openbill_icd,exceptions,9
-openbill_icd,hold_slack_ns,0.00375
+openbill_icd,hold_slack_ns,0.003508
 openbill_icd,max_delays_ns,2.2221
 openbill_icd,period_ns,0.7407
-openbill_icd,power_mw,161.858
-openbill_icd,setup_slack_ns,0.002625
-openbill_icd,synth_cells,107587
-openbill_icd,timed_endpoints,104884
-openbill_icd,wire_length_um,1.13204e+06
+openbill_icd,power_mw,162.031
+openbill_icd,setup_slack_ns,0.012917
+openbill_icd,synth_cells,106093
+openbill_icd,timed_endpoints,104882
+openbill_icd,wire_length_um,1.17807e+06
 openbill_icd_eco1,bench_cycles_per_codeword,255.91
 openbill_icd_eco1,bench_idle_from_ns,423
 openbill_icd_eco1,bench_idle_to_ns,4867
