@@ -9,9 +9,9 @@ fast corners, the routed netlist, the SPEF, and one SDC for each mode (``func`` 
 What the block does at its ports and registers is specified in *openbill-icd interface*. This page
 gives what the chip needs around it.
 
-The figures here come from the layout of release 1.3, that of ``make final`` on the layout inputs
-of commit ca02a02, whose routed DEF the release commit b31281e rebuilds byte for byte, unless a
-section or table names another run. The outline and supply grid are those of release 1.0, and the
+The figures here come from the layout of release 1.4, that of ``make final`` on the layout inputs
+of commit 1095c53, which ``make signoff`` rebuilt at the release commit 1daf5e0, unless a section
+or table names another run. The outline and supply grid are those of release 1.0, and the
 pins keep its edges and layers (section Pins and layers).
 
 Pins and layers
@@ -20,7 +20,7 @@ Pins and layers
 The block's own wires stay on M2 to M7, and the LEF blocks M1 to M7 over the whole outline. M8 and
 M9 are free for the chip, which can route and strap over the block. Signal pins sit on the die
 edge, on M4 along the west and east edges and on M5 along the north and south edges. The positions
-below are the pin centres, read from the LEF that ``make handoff`` wrote from release 1.3's
+below are the pin centres, read from the LEF that ``make handoff`` wrote from release 1.4's
 layout, with the origin at the lower-left corner of the die.
 
 =================================================  =====  =====  ===================
@@ -28,21 +28,21 @@ Pins                                               Edge   Layer  Position (um)
 =================================================  =====  =====  ===================
 ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``     north  M5     x = 118.7 to 119.0
 ``s_axi_*``                                        north  M5     x = 37.1 to 113.6
-``fe_valid``, ``fe_cw_start``, ``fe_ffe``          west   M4     y = 66.0 to 70.1
-``tx_valid``, ``tx_symbol``                        west   M4     y = 67.6 to 68.0
+``fe_valid``, ``fe_cw_start``, ``fe_ffe``          west   M4     y = 66.0 to 67.6
+``tx_valid``, ``tx_symbol``                        west   M4     y = 67.7 to 68.1
 ``fe_eq``                                          west   M4     y = 97.4 to 98.8
-``pcs_*``                                          east   M4     y = 41.2 to 64.1
+``pcs_*``                                          east   M4     y = 41.2 to 77.7
 ``scan_en``, ``test_mode``                         south  M5     x = 126.5 to 127.5
 ``scan_in``, ``scan_out``                          south  M5     x = 10.8 to 237.3
 =================================================  =====  =====  ===================
 
-Release 1.3 keeps release 1.1's edges, layers and pin groups, but the pin placer ordered the pins
-within each group afresh for the new netlist. Of the 192 pins that it places, 162 stand elsewhere
-along their edge than in release 1.1's LEF. The PCS pins now reach y = 64.1 um
-(``pcs_status[0]``), and the front-end pins y = 70.1 um (``fe_valid``) with the transmit pins
-among them. The clock and reset pins have not moved (``clk`` is at x = 118.86 um), nor have the
-scan and test pins, which the pin script places at fixed points. A chip floorplan made from
-release 1.1's LEF must therefore take the new one.
+Release 1.4 keeps release 1.1's edges, layers and pin groups, but the pin placer ordered the pins
+within each group afresh for the new netlist, as it did for release 1.3. Of the 192 pins that it
+places, 160 stand elsewhere along their edge than in release 1.3's LEF. The PCS pins now reach
+y = 77.7 um (``pcs_status[0]``), and the transmit pins lie just above the front-end group. The
+clock and reset pins have not moved (``clk`` is at x = 118.86 um), nor have the scan and test
+pins, which the pin script places at fixed points. A chip floorplan made from an earlier LEF must
+therefore take the new one.
 
 The block must be placed unrotated, with its west edge against the DSP front end. The supply grid
 below needs that orientation too.
@@ -59,8 +59,8 @@ remains comes out of the clock uncertainty of 22 ps for setup and 8 ps for hold,
 cover jitter. Only rising edges clock the block.
 
 Inside the block the insertion delay is at most 380 ps and the skew at most 60 ps on both clocks,
-at every corner and in both modes. At SS release 1.3's layout has 325.1 ps of insertion and 43.1
-ps of skew on ``clk``, and 209.5 ps and 5.4 ps on ``axi_clk`` (``make check_clocks``), where
+at every corner and in both modes. At SS release 1.4's layout has 333.2 ps of insertion and 43.8
+ps of skew on ``clk``, and 220.3 ps and 20.8 ps on ``axi_clk`` (``make check_clocks``), where
 insertion is the latency of the last register to see the edge. In the ``shift`` mode both clocks
 run at 10 ns and are again timed as one source with aligned edges.
 
@@ -124,9 +124,9 @@ corners, in the functional mode. They were written from the routed block with it
 SDC, less the ``set_driving_cell`` line, so every arc starts at the block's pin and the chip's
 own drivers and loads apply. Each port's arcs count against the ``clk`` or ``axi_clk`` pin with
 the block's insertion delay inside them. The insertion delays and pin capacitances below are read
-from the views that ``make handoff`` wrote from release 1.3's layout. The slack figures were read
+from the views that ``make handoff`` wrote from release 1.4's layout. The slack figures were read
 back on release 1.1's views at commit 5b8a170, under a small top and beside the routed block
-(``runs/handoff_reading.rst``), and were not repeated for release 1.3. The script that writes the
+(``runs/handoff_reading.rst``), and were not repeated for releases 1.3 and 1.4. The script that writes the
 views and the constraints that it reads are the same in both releases.
 
 The block is timed with 5% OCV (``set_timing_derate -early 0.95`` and ``-late 1.05`` in its
@@ -181,21 +181,21 @@ clock tree must be balanced against the derated figures, which are the earliest 
 =======  ==================  ==================  ==================  ==================
 Corner   ``clk``, view       ``clk``, derated    ``axi_clk``, view   ``axi_clk``, derated
 =======  ==================  ==================  ==================  ==================
-slow     245.9 to 307.1      233.6 to 322.5      166.3 to 180.9      158.0 to 189.9
-typical  187.9 to 235.4      178.5 to 247.1      129.9 to 140.8      123.4 to 147.9
-fast     157.2 to 198.0      149.4 to 207.9      110.6 to 120.0      105.1 to 126.0
+slow     257.4 to 313.7      244.6 to 329.4      159.2 to 188.5      151.2 to 197.9
+typical  194.2 to 238.0      184.5 to 249.9      123.6 to 142.9      117.4 to 150.0
+fast     160.4 to 196.7      152.4 to 206.5      104.6 to 117.8      99.3 to 123.7
 =======  ==================  ==================  ==================  ==================
 
-A chip clock tree balanced against release 1.1's views must be balanced again. At the slow
-corner the derated range on ``clk`` now starts 11.0 ps earlier and ends 5.9 ps later, and that on
-``axi_clk`` starts 1.9 ps and ends 3.4 ps earlier. The views' figures lie below the insertion in
+A chip clock tree balanced against release 1.3's views must be balanced again. At the slow
+corner the derated range on ``clk`` now starts 11.0 ps and ends 6.9 ps later, and that on
+``axi_clk`` starts 6.8 ps earlier and ends 8.0 ps later, since the trees' trunk buffers are LVT. The views' figures lie below the insertion in
 section Clocks, which counts the BUFx2 that the block's constraints put on each clock pin (28 to
 30 ps on ``clk`` at the slow corner, read on release 1.1) and takes the mean of each register's
 early and late arrival. The views start at the pin and leave the driver to the chip.
 
 The clock pins' capacitance in the views is the upper end of the routed clock net from the pin to
-the first buffer of the tree: 5.27 fF on ``clk`` and 6.91 fF on ``axi_clk`` at the slow corner,
-5.46 and 7.11 fF at the typical one, and 5.76 and 7.41 fF at the fast one.
+the first buffer of the tree: 4.95 fF on ``clk`` and 7.75 fF on ``axi_clk`` at the slow corner,
+5.15 and 7.94 fF at the typical one, and 5.45 and 8.24 fF at the fast one.
 
 The views hold the functional mode with scan held off, so ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out`` have no arcs, and the chip must time scan from the shift-mode SDC on
@@ -248,7 +248,7 @@ Power
 The block's supply pins are its M7 straps, one VDD and one VSS strap in each pitch.
 
 ========================  ============================================================
-Supply pins               Releases 1.0 to 1.3
+Supply pins               Releases 1.0 to 1.4
 ========================  ============================================================
 Layer and direction       M7, north to south over the full height of the die
 Width                     0.544 um, with 0.48 um between a VSS strap and the VDD strap
@@ -270,7 +270,7 @@ strap crosses every M8 strap. A placement that moves the M8 straps in y moves th
 the drop figures below then no longer hold. The 2% limit is the block's share of the drop, and the
 chip's own grid adds to it.
 
-The table gives the power of the three bench runs on release 1.3's final netlist with extracted
+The table gives the power of the three bench runs on release 1.4's final netlist with extracted
 parasitics (``make power``, as ``make check_power`` reports it). The full run sends every codeword
 through pass two, the partial run has every codeword converge in pass one, and the idle run keeps
 the link up with no codewords. The SRAM macros have a typical Liberty view only. Their power is
@@ -279,13 +279,13 @@ therefore the same at both corners and is an estimate.
 =======  ============================  ============================  =====================
 Load     Standard cells at SS (mW)     Standard cells at TT (mW)     Macros (mW, estimate)
 =======  ============================  ============================  =====================
-Full     36.58                         43.94                         95.09
-Partial  14.58                         16.54                         46.89
-Idle     3.50                          2.65                          5.84
+Full     36.29                         43.90                         95.08
+Partial  13.51                         15.50                         46.89
+Idle     2.26                          1.34                          5.84
 =======  ============================  ============================  =====================
 
 At SS (0.63 V, 100 C), the corner of the specification's targets, the partial run's standard-cell
-power is 39.9% of the full run's and the idle run's 9.6%, against limits of 60% and 12%.
+power is 37.2% of the full run's and the idle run's 6.2%, against limits of 60% and 12%.
 
 Sign-off's IR check takes the power of the full workload at the corner that the locked limits
 name, adds 2 mW to each SRAM macro, feeds each rail at its feed points and reports the worst
@@ -300,16 +300,18 @@ Power and IR checks alone       1379bbd  SS, 0.63 V  2.35% (14.8 mV)   2.15% (13
 Sixth and seventh whole runs    cb5c97c  SS, 0.63 V  1.54% (9.7 mV)    1.44% (9.0 mV)
 Release 1.1 record run          74516bb  SS, 0.63 V  1.50% (9.4 mV)    1.44% (9.1 mV)
 Release 1.3 record run          ca02a02  SS, 0.63 V  1.85% (11.7 mV)   1.43% (9.0 mV)
+Release 1.4, ``make signoff``   1daf5e0  SS, 0.63 V  1.58% (9.95 mV)   1.43% (9.04 mV)
 ==============================  =======  ==========  ================  ================
 
 The first two rows are on the earlier grid, with M7 straps every 5.4 um. There the drop at SS lay
 at the check-node memories on the north edge, above the last VDD feed row at y = 150 um, and most
 of it along the M7 straps between that row and the memories, so cb5c97c has twice the straps
-(``runs/ir_and_idle_power.rst``). Every layout since keeps that grid. In release 1.3's record run,
-the whole ``signoff run`` with ``--record`` (``runs/release_1_3.rst``), the worst VDD drop sits at
-a clock buffer on the north edge at (114.8, 161.2) um and the worst VSS drop at a check-node
-memory (``u_decoder.u_store.g_macro[6]``) at (148.4, 153.5) um. Sign-off's power at SS for the
-whole block on the full workload, macros included, is 161.86 mW in that run (an estimate).
+(``runs/ir_and_idle_power.rst``). Every layout since keeps that grid. In release 1.4's run, the
+whole ``signoff run`` of ``make signoff`` on a clean checkout of the release commit
+(``runs/release_1_4.rst``), the worst VDD drop sits at a macro's clock buffer on the north edge at
+(114.6, 161.2) um and the worst VSS drop at a check-node memory (``u_decoder.u_store.g_macro[6]``)
+at (148.4, 153.5) um. Sign-off's power at SS for the whole block on the full workload, macros
+included, is 161.52 mW in that run (an estimate).
 
 What is open
 ------------
@@ -318,8 +320,8 @@ What is open
   every drop figure are estimates. The GDS holds them as empty cells under their LEF names, since
   the kit has no layout for them, and sign-off's DRC and LVS took them from their LEF pins. The
   chip must merge the memories' own layouts.
-* Sign-off's DRC deck ran on 85 of the die's 425 windows, and 81,040 markers in 13 rules that
-  stock ASAP7 blocks also break were not judged (release 1.3's record run). ASAP7 has no LVS deck,
+* Sign-off's DRC deck ran on 85 of the die's 425 windows, and 83,509 markers in 12 rules that
+  stock ASAP7 blocks also break were not judged (release 1.4's run). ASAP7 has no LVS deck,
   and sign-off's LVS traced the metal and vias to the cells' pins without extracting devices. The
   kit has no antenna rules.
 * The power figures leave out glitches, because the activity comes from a simulation without cell

@@ -144,9 +144,9 @@ counters are 32 bits, wrap, and clear with ``rst_n``. The shadow bank clears wit
 ``RESCUED`` and ``STATUS.REVISION`` are present from release 1.3. ``RESCUED`` counts the
 codewords that pass two decoded after pass one had failed, so software can judge per link how
 many codewords the canceller saves. It is a counter like the other four and keeps their access
-rules. ``REVISION`` reads 1 in release 1.3 and 0 in releases 1.0 and 1.1, where bits 11:8 are
-reserved, so software can tell those layouts apart. It is a constant and reads 1 under
-``CORE_RESET`` too. Offsets 0x024 to 0x0FC stay unmapped.
+rules. ``REVISION`` reads 1 in releases 1.3 and 1.4 and 0 in releases 1.0 and 1.1, where bits
+11:8 are reserved, so software can tell the later layouts from the earlier ones. It is a constant
+and reads 1 under ``CORE_RESET`` too. Offsets 0x024 to 0x0FC stay unmapped.
 
 Access rules
 ~~~~~~~~~~~~

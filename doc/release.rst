@@ -429,12 +429,8 @@ Standard-cell area, utilization        -                           20,164.0 um2,
 Open in release 1.3
 ~~~~~~~~~~~~~~~~~~~
 
-- Release 1.1's own full-load bound is missed: 36.576 mW against release 1.0's 36.566 mW at SS
-  (``signoff/pending``, ``release_full_load``). The capture's second reader adds about 300 flops
-  on the ungated clock. One attempt after the release commit put the readers' registers behind
-  four clock gates (``runs/readers_clock_gate.rst``): 36.258 mW at full load and 7.03% at idle
-  with timing closed, but sign-off's electrical check then failed on the slew of 18 ``scan_en``
-  pins in the decoder, so the change is not in release 1.3.
+- Release 1.4 closes two items that release 1.3 left open: its full-load power, 36.576 mW
+  against release 1.1's own bound of 36.566 mW, and the write caught by ``axi_rst_n`` below.
 - Setup and shift hold at sign-off are positive but thinner than release 1.1's (+2.6 and +3.8 ps
   against +12.4 and +6.1 ps). The worst setup path is the core reset synchronizer to the
   canceller's working bank at SS, and the worst shift hold ``scan_in[4]`` to a mapper flop at FF.
@@ -442,8 +438,116 @@ Open in release 1.3
   layers, so a chip floorplan made from release 1.1's LEF must take release 1.3's.
 - Mutants 4, 24, 96, 99, 100 and 105 survive sign-off's draw (README, section What is open).
 - ``STATUS.REVISION`` reads 1 in release 1.3 as in the candidate, although the layout is another.
-- A write whose valids were sampled high just before ``axi_rst_n`` falls takes effect at the
-  second ``axi_clk`` edge after the fall, with the address and data sampled after it. The
-  interface now says that such a write may still take effect; the window was not narrowed.
+- A write whose valids were sampled high just before ``axi_rst_n`` fell took effect at the
+  second ``axi_clk`` edge after the fall, with the address and data sampled after it.
 - The routed cell count, 126,963, still misses release 1.1's own target of 118,000.
+- The limits of releases 1.0 and 1.1 still hold.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 1daf5e0. It mends the AXI write port's handling of a write caught by
+``axi_rst_n`` and meets release 1.1's own full-load power bound again, in a new layout from the
+RTL on release 1.3's outline, pin sides, macro placement, grid and flow.
+
+- The write port carries a write out only if both valids are still high in the sample taken at
+  the edge that raises ready (edcd230, on 8bc5400). A master in reset drops them and may drive
+  any address and data, which release 1.3 then wrote: a ``CTRL`` write cut so could clear
+  ``ENABLE`` and ``PASS2_EN``, and a cut write with ``COMMIT``'s address and a 1 on the bus could
+  copy the shadow bank without a request. Such a transfer is now dropped without a response and
+  the channel is free again. A write whose ready is already high when the pin falls still takes
+  effect with its own address and data (interface, sections Access rules and Resets).
+- The axi run of the bench also cuts a ``CTRL`` write and a coefficient write with ``axi_rst_n``
+  in each ``clk`` cycle from before the slave samples the valids to after the handshake, while
+  the master drives ``CTRL``'s address with other data and ``COMMIT``'s with a 1 in reset, and
+  checks ``CTRL``, ``STATUS`` and the next codeword after each reset (``bench/axi_reset.patch``,
+  ``runs/axi_reset_bench.rst``). It fails on release 1.3's write port (``make
+  check_axi_reset_bad``) and passes on release 1.4's, in both simulators.
+- The transmit capture's seek and run readers sit behind four clock gates (292f4a0), so their
+  registers no longer take every edge of the ungated clock (plan, section Clocks and resets).
+- The leakage recovery sends back every moved cell that drives a pin over its slew or load
+  limit, the ``scan_en`` tree's among them, and ``make check_flow_results`` fails on any pin
+  still over (1ee0043). This is the slew miss of the gated readers' first layout
+  (``runs/readers_clock_gate.rst``).
+- The clock-leaf stage also moves the trunk buffers between each gate and its leaves from SLVT to
+  LVT, one at a time under the leaves' bounds (1095c53). At SS an SLVT buffer takes about 1.4
+  times the internal energy of its LVT twin.
+- ``RESCUED`` and ``STATUS.REVISION`` are stated for the releases that exist (8c57cd6).
+
+What was run for release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The axi run's cut writes fail on release 1.3's write port and pass on release 1.4's, in both
+  simulators, and the whole axi run passes on edcd230 in the simulator
+  (``runs/axi_reset_bench.rst``). All twelve runs of the patched bench pass in the simulator on
+  the release RTL, and sign-off's bench, coverage, mutants and gate-level checks ran them in
+  Verilator.
+- The leakage recovery's limits step, on the gated readers' first routed database in a scratch
+  folder: one inverter of the ``scan_en`` tree back to SLVT, no pin left over its limits.
+- A first layout from the RTL, with the whole ``signoff run --record`` on it (SIGNOFF PASS, 28
+  passed), which wrote the block's rows of ``runs/signoff.csv``. Its ``make check_power`` gave
+  36.805 mW at full load, over the bound, and ``make power_breakdown`` put the difference to the
+  gated readers' attempt in the clock tree (``runs/release_1_4.rst``).
+- With the trunk buffers at LVT, the power breakdown on the first layout's activity (36.285 mW)
+  and ``signoff run --only slack,electrical`` (both passed) on the working build.
+- ``make signoff`` on a clean clone of 1daf5e0, with ``build/`` a link to an empty folder and an
+  empty ``HOME``, at eight layout threads and eight sign-off jobs: the final DEF, GDS, netlist,
+  SPEF, LEF and Liberty views equal the working build's byte for byte, every own check passed
+  (the hand-off views, clocks, SLVT share, power, ``check_release`` with the routed cell count
+  open, scan, both resets on the routed netlist, four-state run, memory models, equivalence,
+  floorplan and feed points), and its own whole sign-off run gave SIGNOFF PASS, 29 passed, the
+  record among them. It took 97 minutes with no other run on the machine.
+- A CI dry run of ``.ci/run`` on a clean clone of 25431ec with an empty ``HOME`` passed 27 of 27
+  steps in 67 minutes. The commits after it and up to the release change the clock-leaf stage,
+  the record and the open list; the stage ran in the working build and in ``make signoff``, and
+  CI was not run again on the release commit.
+
+Figures of release 1.4 beside release 1.3's. Sign-off figures are from the whole run of ``make signoff`` on the clean clone of 1daf5e0, and the own
+figures from the project's checks in the same run (``runs/release_1_4.rst``).
+
+=====================================  ==========================  ======================  ======================
+Figure                                 Limit or target             Release 1.3             Release 1.4
+=====================================  ==========================  ======================  ======================
+Setup slack, ``clk`` at SS             0                           +2.6 ps                 +7.2 ps
+Hold slack, every corner and mode      0                           +3.8 ps (shift, FF)     +2.4 ps (shift, FF)
+Hold slack, functional at FF           0                           +9.8 ps                 +8.0 ps
+Insertion delay of ``clk`` at SS       380 ps                      325.1 ps                333.2 ps
+Skew of ``clk`` at SS                  60 ps                       43.1 ps                 43.8 ps
+``axi_clk`` insertion and skew at SS   380 and 60 ps               209.5, 5.4 ps           220.3, 20.8 ps
+SLVT share                             32%                         6.4%                    5.2%
+Full load, standard cells at SS        release 1.0's 36.566 mW     36.576 mW               36.285 mW
+Idle, of the full load at SS           12%, release 1.1 10%        9.6%                    6.2%
+Partial load, of the full load at SS   60%                         39.9%                   37.2%
+Static drop at SS                      2% a rail                   1.85%, 1.43%            1.58%, 1.43%
+Throughput                             256 cycles a codeword       255.91                  255.91
+Latency, a codeword alone              580 cycles                  490                     490
+Latency under load, spacing run        836 cycles                  565 at most             565 at most
+Coverage, lines and branches           90%                         99.8%, 99.4%            99.8%, 99.2%
+Mutants caught, all and control        26 of 30, 14 of 20          28 of 30, 16 of 20      28 of 30, 16 of 20
+Bench runs, gate-level runs            every run                   12, 24 of 24            12, 24 of 24
+Scan chains, flops, lockup latches     16 chains                   16, 25,496, 175         16, 25,496, 170
+Synthesized cells, routed cells        release 1.1: 118,000        107,587, 126,963        106,093, 126,659
+                                       routed
+Standard-cell area, utilization        -                           20,337.9 um2, 61.2%     20,287.5 um2, 61.1%
+=====================================  ==========================  ======================  ======================
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- The routed cell count, 126,659, still misses release 1.1's own target of 118,000
+  (``signoff/pending``).
+- The full-load power meets its bound by 0.28 mW. The first layout of this netlist gave 36.805 mW
+  before the trunk stage, since the tree builder sized the leaves larger than on the gated readers'
+  attempt, so a later layout can lose part of that margin.
+- Setup and shift hold at sign-off are positive but thin: +7.2 ps (an FFE history macro's read
+  data to the redetect unit at SS) and +2.4 ps (``scan_in[8]`` to a mapper flop at FF). Sign-off
+  gives a clock skew of 56.2 ps among its figures, against the specification's 60 ps.
+- 160 of the 192 pins that the pin placer orders moved within their groups against release 1.3,
+  on the same edges and layers (integration notes, section Pins and layers).
+- ``STATUS.REVISION`` reads 1 as in release 1.3.
+- The read channel still answers from the address sampled at the edge that raises ``arready``
+  without looking at its valid; a read changes no register, and the port's reset clears that
+  response while the master is in reset.
+- Mutants 4, 24, 96, 99, 100 and 106 survive sign-off's draw (README, section What is open). 106
+  is release 1.3's 105 under a new number.
 - The limits of releases 1.0 and 1.1 still hold.

@@ -144,3 +144,10 @@ sums changed by the thread count and began the layout again at eight threads. We
 the repair stage. It had rewritten the databases of stages 1 to 9 but none of the routed ones,
 ``final.*`` or the reports above, so the equivalence check ran by hand on the routed netlist, and
 ``check_release`` ran as the plain script.
+
+Afterwards
+----------
+
+Release 1.4 takes this change into ``rtl/`` (292f4a0). The slew miss came from the leakage
+recovery, which had moved ``rebuffer31`` from SLVT to RVT, and the recovery now sends such moves
+back (``release_1_4.rst``).

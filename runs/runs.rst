@@ -68,6 +68,13 @@ sign-off, whole, clean build  b31281e  stopped          -         -         -   
 sign-off, release             b31281e  GDS              +2.6      0         +3.8       -         0      20,337.9
 gated readers, final          none     GDS              +10.0     0         +10.1      0         0      20,236.0
 sign-off, slack, electrical   none     GDS              +9.3      0         +5.1       -         -      20,236.0
+release 1.4, first build      1ee0043  GDS              +10.0     0         +8.6       0         0      20,287.5
+sign-off, slack, electrical   1ee0043  GDS              +12.9     0         +3.5       -         -      20,287.5
+sign-off, record, working     1ee0043  GDS              +12.9     0         +3.5       -         0      20,287.5
+release 1.4, trunks at LVT    1095c53  GDS              +10.0     0         +9.0       0         0      20,287.5
+sign-off, slack, electrical   1095c53  GDS              +7.2      0         +2.4       -         -      20,287.5
+make signoff, clean clone     1daf5e0  GDS              +10.0     0         +9.0       0         0      20,287.5
+sign-off, whole, clean build  1daf5e0  GDS              +7.2      0         +2.4       -         0      20,287.5
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's
@@ -96,7 +103,7 @@ Records:
 - ``signoff.csv``: the figures of the record run on the release build of 18cadf6, written by
   ``signoff run --record``
 - ``reports/``: the power summary of the project's own check (make power in ``make signoff`` on
-  the clean build of release 1.3's commit b31281e; release 1.1's figures are in
+  the clean build of release 1.4's commit 1daf5e0; release 1.3's figures are in
   ``release_1_3.rst``, and release 1.0's summary, on the layout of 2e22668, is kept as
   ``tests/cases/power_summary_release_1_0.rpt``)
 - ``idle_power_breakdown.rst``: the idle and full runs' power by clock gate, tree level, cell
@@ -137,6 +144,10 @@ Records:
 - ``readers_clock_gate.rst``: clock gates for the transmit capture's two readers, tried on a
   branch and not in ``rtl/``, with full load and idle power before and after and the slew
   failure on the ``scan_en`` tree that its layout gave
+- ``axi_reset_bench.rst``: writes cut by ``axi_rst_n`` in the axi run, the fall positions, and
+  the run's failure on release 1.3's write port
+- ``release_1_4.rst``: the write port's mend, the leakage recovery within the slew limits, the
+  clock trees' trunk buffers at LVT and the full-load power, and the release runs
 
 The second whole run (on the grid with M7 straps every 5.4 um) was stopped after 35 minutes,
 with its first 16 checks passed, when the leakage recovery changed the layout. The third, on the
