@@ -497,6 +497,8 @@ What was run for release 1.4
   open, scan, both resets on the routed netlist, four-state run, memory models, equivalence,
   floorplan and feed points), and its own whole sign-off run gave SIGNOFF PASS, 29 passed, the
   record among them. It took 97 minutes with no other run on the machine.
+- ``signoff run --release`` on that same build: SIGNOFF PASS, 29 passed, about 50 minutes, beside
+  a CI dry run.
 - A CI dry run of ``.ci/run`` on a clean clone of 25431ec with an empty ``HOME`` passed 27 of 27
   steps in 67 minutes. The commits after it and up to the release change the clock-leaf stage,
   the record and the open list; the stage ran in the working build and in ``make signoff``, and

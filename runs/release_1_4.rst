@@ -103,7 +103,10 @@ and its own whole sign-off run::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS openbill_icd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The whole of ``make signoff`` took 97 minutes (5,804 s), its checks after the layout 80.
+The whole of ``make signoff`` took 97 minutes (5,804 s), its checks after the layout 80. Then
+``signoff run --release`` on the same build, beside a CI dry run::
+
+    SIGNOFF PASS openbill_icd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 =====================================  ==============  ==============  ==============
 Standard cells at SS (mW)              Release 1.3     First build     Release 1.4

@@ -75,6 +75,7 @@ release 1.4, trunks at LVT    1095c53  GDS              +10.0     0         +9.0
 sign-off, slack, electrical   1095c53  GDS              +7.2      0         +2.4       -         -      20,287.5
 make signoff, clean clone     1daf5e0  GDS              +10.0     0         +9.0       0         0      20,287.5
 sign-off, whole, clean build  1daf5e0  GDS              +7.2      0         +2.4       -         0      20,287.5
+sign-off, release             1daf5e0  GDS              +7.2      0         +2.4       -         0      20,287.5
 ============================  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 The overflow of ``final, C = 2`` comes from the router's final congestion report in that layout's

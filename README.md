@@ -16,7 +16,8 @@ capture's two readers and the clock trees' trunk buffers at LVT. It is a new lay
 outline, pin sides, macro placement and grid. It is **signed off**: on a clean checkout of 1daf5e0, with `build/` a link to an empty folder
 and an empty `HOME`, `make signoff` rebuilt the layout byte for byte as the working build's,
 passed every own check, and its own whole sign-off run gave SIGNOFF PASS (29 passed, the record
-among them) (runs/release_1_4.rst). Every target of the specification and of release 1.1 is met
+among them); `signoff run --release` on that build then gave SIGNOFF PASS too
+(runs/release_1_4.rst). Every target of the specification and of release 1.1 is met
 but release 1.1's routed cell count, which stays open as in release 1.3.
 
 Release 1.3 (commit b31281e) gave the transmit capture its second reader and built the
@@ -78,7 +79,7 @@ uncertainty. Sign-off judges power and static IR drop at SS.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 16 of 20 in control (80%) | 28 of 30 (93.3%), 16 of 20 in control (80%) | 28 of 30 (93.3%), 16 of 20 in control (80%) | met |
 | Routed netlist against the RTL | proved equal | proved, scan held off (`make check_equivalence`), and sign-off's equiv and rtl checks | proved, and sign-off's equiv and rtl checks | proved (`make check_equivalence`), and sign-off's equiv and rtl checks | met |
 | Scan shift, 16 chains | every chain flushes | 16 chains, 25,180 flops and 233 lockup latches (`make check_scan`) | 16 chains, 25,496 flops, 175 lockup latches | 16 chains, 25,496 flops, 170 lockup latches | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff`, then with `--record` and with `--release`, on one build of 5b8a170 | SIGNOFF PASS with `--record` on the working build, and with `--release` on the build of `make signoff` at b31281e | SIGNOFF PASS in the whole run of `make signoff` on a clean checkout of 1daf5e0 (29 passed, the record among them) | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff`, then with `--record` and with `--release`, on one build of 5b8a170 | SIGNOFF PASS with `--record` on the working build, and with `--release` on the build of `make signoff` at b31281e | SIGNOFF PASS in the whole run of `make signoff` on a clean checkout of 1daf5e0 (29 passed, the record among them), and with `--release` on the same build | met |
 
 Release 1.1 has targets of its own, which stand beside the specification's limits and still
 apply (`make check_release`, in `make signoff`):
