@@ -500,9 +500,8 @@ What was run for release 1.4
 - ``signoff run --release`` on that same build: SIGNOFF PASS, 29 passed, about 50 minutes, beside
   a CI dry run.
 - A CI dry run of ``.ci/run`` on a clean clone of 25431ec with an empty ``HOME`` passed 27 of 27
-  steps in 67 minutes. The commits after it and up to the release change the clock-leaf stage,
-  the record and the open list; the stage ran in the working build and in ``make signoff``, and
-  CI was not run again on the release commit.
+  steps in 67 minutes, and another on 70bb9cb, after the release commit, 27 of 27 in 70 minutes
+  beside the release run. Commits after 1daf5e0 change documents and run records only.
 
 Figures of release 1.4 beside release 1.3's. Sign-off figures are from the whole run of ``make signoff`` on the clean clone of 1daf5e0, and the own
 figures from the project's checks in the same run (``runs/release_1_4.rst``).

@@ -134,7 +134,7 @@ Not run
 -------
 
 No plain whole run was repeated on the working build after the trunk stage; the record stays that
-of the first build, and the release run compared its figures with it. CI ran on a clean clone of
-25431ec (27 of 27 steps), before the trunk stage and the release commit, and not on the release
-commit. The hand-off views were not read back in another timer, and no timed simulation of the
+of the first build, and the release run compared its figures with it. CI dry runs passed 27 of 27 steps on
+clean clones of 25431ec, before the trunk stage, and of 70bb9cb, the release commit with its
+documents. The hand-off views were not read back in another timer, and no timed simulation of the
 netlist was run.
